@@ -1,0 +1,16 @@
+# tool command lines, included by the Makefile
+
+export THREADS ?= 8
+
+GATESYN  ?= gatesyn
+LAYPNR   ?= laypnr
+OPENROAD ?= openroad
+SIGNOFF  ?= signoff
+
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+PNR        = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+TIMER      = $(OPENROAD) -exit -no_splash -no_init -threads $(THREADS)
+EARLY      = $(SIGNOFF) run
+
+# the router stops with 1 when a check at the end fails, and the log keeps its messages
+PNR_LOG = -log
