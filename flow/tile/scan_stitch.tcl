@@ -1,0 +1,154 @@
+source flow/tile/open.tcl
+
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set through [$driver getInst]
+    set net [[$through findITerm [expr {[string match ICG* [[$through getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return ""
+}
+
+# snake through strips of about 4 um from west to east and back, so that the chain ends near the west pins
+proc snake_order {flops} {
+  set ys [lmap inst $flops {lindex [$inst getLocation] 1}]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set strips [expr {2 * max(1, int(ceil(($high - $low) / 8000.0)))}]
+  set strip_height [expr {($high - $low + 1.0) / $strips}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {int(($y - $low) / $strip_height)}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+# scan flops by clock domain
+set domains {gclk {} rclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source $inst]
+  if {![dict exists $domains $source]} {
+    error "scan stitch: [$inst getName] is clocked from '$source', which is neither gclk nor rclk"
+  }
+  dict lappend domains $source $inst
+}
+
+# chains 0 to 3 share the gclk flops in bands of equal count from south to north, chain 4 takes every rclk flop
+set by_height [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [dict get $domains gclk]]
+set band [expr {int(ceil([llength $by_height] / 4.0))}]
+set chains {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend chains [snake_order [lrange $by_height [expr {$chain * $band}] [expr {($chain + 1) * $band - 1}]]]
+}
+lappend chains [snake_order [dict get $domains rclk]]
+
+# a synchronizer's second stage follows its first stage, so that the first stage feeds only its own next flop
+set second_stage {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.+)\.stage2\$} [$inst getName] -> prefix]} {
+    dict set second_stage $prefix $inst
+  }
+}
+set chains [lmap flops $chains {
+  set ordered {}
+  foreach inst $flops {
+    if {[regexp {^(.+)\.stage2\$} [$inst getName]]} {
+      continue
+    }
+    lappend ordered $inst
+    if {[regexp {^(.+)\.stage1\$} [$inst getName] -> prefix] && [dict exists $second_stage $prefix]} {
+      lappend ordered [dict get $second_stage $prefix]
+    }
+  }
+  set ordered
+}]
+foreach flops $chains {
+  set names [lmap inst $flops {$inst getName}]
+  for {set position 0} {$position < [llength $names]} {incr position} {
+    if {[regexp {^(.+)\.stage1\$} [lindex $names $position] -> prefix] && [dict exists $second_stage $prefix]
+        && [lindex $flops $position+1] ne [dict get $second_stage $prefix]} {
+      error "scan stitch: $prefix.stage1 is not followed by its second stage"
+    }
+  }
+}
+
+# stitch: scan_in -> SI ... QN -> SI ... QN -> scan_out
+set link 0
+set report [open $::env(REPORTS)/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [lindex $chains $chain]
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_link_[incr link]]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tied ne "NULL"} {
+    foreach iterm [$tied getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+      odb::dbNet_destroy $tied
+    }
+  }
+  puts $report "chain $chain: [llength $flops] flops, first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
+}
+close $report
+
+# scan_en tree: a buffer for each 10 um square of loads, and one for each 40 um square of those buffers
+proc buffer_tree {root loads bin master prefix} {
+  set block [ord::get_db_block]
+  set bins {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {int($x / $bin)}] [expr {int($y / $bin)}]" $iterm
+  }
+  set inputs {}
+  set count 0
+  foreach {key members} $bins {
+    set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_[incr count]]
+    set net [odb::dbNet_create $block ${prefix}_net_$count]
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $root
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads [lmap iterm [$scan_enable getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+set leaves [buffer_tree $scan_enable $loads 10000 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
+buffer_tree $scan_enable $leaves 40000 [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_en_trunk
+global_connect
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
