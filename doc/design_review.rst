@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and had only the requirements and the plan. A second review of the plan
+followed with six more cases. Every finding below changed the plan or the
+specification, and each names the test or run that covers it. A run named
+``+test=NAME`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A tile's free flag fell 3 to 4 cycles after the distributor picked it,
+       so at full rate a new triangle reached a tile still reading the
+       vertices of an earlier one. Waiting for the flag instead cost 3 to 5
+       cycles per triangle.
+     - high
+     - Start credit per tile, taken on issue and returned by a
+       ``tile_credit`` pulse timed from the loop latency.
+     - ``+test=workload`` (rate figure and every result),
+       ``+test=port_hold`` (one tile frees alone after a stall)
+   * - 2
+     - ``sconvK_ready`` only registered: a port either lost or repeated a
+       result when ready changed, or ran at one result every two cycles.
+     - high
+     - ``sconvK_ready`` drives the output register's load enable in the same
+       cycle; the crossbar decides one cycle ahead against the room left.
+     - ``+test=random_ready``, ``+test=burst``, the 345 ps input budget in
+       sign-off timing
+   * - 3
+     - Dilation by c + abs(a)*hx + abs(b)*hy moved the edges of a clockwise
+       triangle inward by half a pixel.
+     - high
+     - a, b and c are negated exactly when the determinant is negative,
+       before dilation, so edge functions are inside-positive for either
+       winding.
+     - model test of both windings of the review's triangle,
+       ``+test=special`` (both windings in every cull mode)
+   * - 4
+     - Sequence numbers reused while in flight when entries were freed on
+       pop, so a stalled port followed the wrong triangle.
+     - high
+     - An entry is freed only when all four port pointers have passed it;
+       in-flight count with a sixth bit, input stops at 32.
+     - ``+test=port_hold``
+   * - 5
+     - Four columns by three rows less a two-site hub held 10 tiles, not 12.
+     - high
+     - Top utilization counts every standard cell over the core less the
+       keep-out; the arrangement is derived from synthesized areas.
+     - floorplan check on the placed top; see case S3
+   * - 6
+     - The keep-out lay about 2 um from the south row and over a tile's bus
+       edge.
+     - high
+     - At least 5 um from every tile, no bus edge facing it; the floorplan
+       script computes the clearance and fails below 5 um.
+     - floorplan check in CI, seen to fail once on a floorplan that breaks
+       the clearance
+   * - 7
+     - Five stages could not hold Booth selection and a 28-row tree at SS.
+     - high
+     - Six stages, the tree split after two levels; trial synthesis settles
+       the depth.
+     - placed timing of the tile at SS (runs/)
+   * - 8
+     - A rate goal fixed at 745 per 1,000 cycles could not pass with 11 tiles.
+     - high
+     - The goal is the rate as a share of ``NUM_TILES``/16, at least 99.3%.
+     - ``+test=workload`` figures ``tri_per_kcycle`` and ``tiles``
+   * - 9
+     - A killed triangle took a slot with an empty mask, so no port saw it.
+     - medium
+     - Killed triangles go to port 0 with the kill flag and an empty box.
+     - ``+test=special``
+   * - 10
+     - Staging writes right after a commit were lost silently.
+     - medium
+     - Dropped writes set ``write_dropped``; status reads show ``pending``
+       until the commit ends.
+     - ``+test=ring``
+   * - 11
+     - Facing the middle-row tiles toward the hub needed rotation.
+     - medium
+     - Tiles are placed R0, MX, MY or R180 only.
+     - floorplan check of orientations and pin edges
+   * - S1
+     - With two result registers, a tile started triangle C while A waited
+       in one register and B was in the pipeline. Under back-pressure C
+       finished with nowhere to go. Reserving a register per started
+       triangle instead limited twelve tiles to 0.67 triangles per cycle.
+     - high
+     - The tile pipeline stalls while both result registers are full and a
+       record is ready; a vertex holding register takes the next triangle,
+       and the credit is granted against it.
+     - ``+test=port_hold``, ``+test=random_ready``
+   * - S2
+     - One output register and one skid register could not hold a
+       three-cycle decision loop: a result crossing into a full port was
+       lost, or the port ran at two results in three cycles.
+     - high
+     - Two skid registers per port; a result is selected only if the stored
+       ones, the one crossing and the new one fit in three places.
+     - ``+test=burst``, ``+test=random_ready``
+   * - S3
+     - The 5 x 3 grid did not fit the die at 70% tile utilization with the
+       keep-out clearance.
+     - high
+     - The arrangement is recomputed from the synthesized areas before
+       freeze; *Boiro-TSU floorplan* derives it.
+     - floorplan check on the placed top
+   * - S4
+     - Per-node commit handshakes closed separately, so a ``gclk`` reset in
+       mid-commit left one node waiting forever.
+     - high
+     - One handshake, in the top node, opened when the commit packet
+       returns from the last tile; ``cfg_quiesce`` makes every tile copy;
+       the top node drops staging writes until the handshake closes.
+     - ``+test=reset_cross`` (each reset in each cycle of the handshake)
+   * - S5
+     - A triangle in the input skid buffer escaped the quiesce check and
+       could see two configurations.
+     - medium
+     - Every triangle accepted before ``pa_ready`` falls uses the old
+       configuration; the input stage is drained before ``cfg_quiesce``.
+     - ``+test=ring`` (commit against traffic), ``+test=special``
+   * - S6
+     - After a ring reset the top node left reset two cycles before the
+       tiles, so a broadcast write reached the top node alone.
+     - medium
+     - Top node and tiles leave reset at the same edge, and ``ring_in_*``
+       passes a four-stage delay matching the retiming.
+     - ``+test=reset_ring`` (a packet in the first cycle after the reset)
