@@ -393,8 +393,8 @@ class Packet:
     data: object
 
 
-# Packets are handled whole in entry order. That matches the hardware because no packet
-# overtakes another and staging registers change only through packets. The commit
+# packets are handled whole in entry order, which matches the hardware because no packet
+# overtakes another and staging registers change only through packets. the commit
 # handshake runs on gclk, so the caller reports the copy and the end of the commit.
 class Ring:
     def __init__(self, num_tiles=NUM_TILES):

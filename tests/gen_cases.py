@@ -1,0 +1,864 @@
+import argparse
+import math
+import random
+import struct
+import sys
+from collections import Counter
+from fractions import Fraction
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import tsu_model as model  # noqa: E402
+
+SETS = ("workload", "random", "special", "burst", "ring", "reciprocal")
+
+QUIET_NAN = 0x7FC00000
+SIGNALING_NAN = 0x7F800001
+NEGATIVE_NAN = 0xFFC00001
+POSITIVE_INFINITY = 0x7F800000
+NEGATIVE_INFINITY = 0xFF800000
+SMALL_DENORMAL = 0x00000001
+LARGE_NEGATIVE_DENORMAL = 0x807FFFFF
+NEGATIVE_ZERO = 0x80000000
+MAX_FINITE = 0x7F7FFFFF
+
+
+# binary32 helpers
+
+def bits(value):
+    return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def power(exponent, negative=False):
+    return ((exponent + 127) << 23) | (negative << 31)
+
+
+def scaled(significand, exponent):
+    """binary32 pattern of significand * 2**exponent, which must be exact"""
+    value = Fraction(significand) * Fraction(2) ** exponent
+    pattern = bits(float(value))
+    assert model.to_fraction(pattern) == value, (significand, exponent)
+    return pattern
+
+
+def exact_value(operation):
+    a, b, c, d, e = (model.to_fraction(x) for x in operation.inputs)
+    second = c * d
+    return a * b + (-second if operation.negate else second) + e
+
+
+def is_tie(value):
+    if value == 0:
+        return False
+    magnitude = abs(value)
+    step = Fraction(2) ** (model.floor_log2(magnitude) - 23)
+    return (magnitude / step) % 1 == Fraction(1, 2)
+
+
+def operation(result, name):
+    return next(op for op in result.operations if op.name == name)
+
+
+# configurations
+
+def config(scale_x, scale_y, offset_x, offset_y, half_x, half_y, scissor_x, scissor_y,
+           size=2, ports=0xE4, cull=0):
+    return model.make_config([
+        bits(scale_x) if isinstance(scale_x, float) else scale_x,
+        bits(scale_y) if isinstance(scale_y, float) else scale_y,
+        bits(offset_x) if isinstance(offset_x, float) else offset_x,
+        bits(offset_y) if isinstance(offset_y, float) else offset_y,
+        bits(half_x) if isinstance(half_x, float) else half_x,
+        bits(half_y) if isinstance(half_y, float) else half_y,
+        scissor_x[0] | (scissor_x[1] << 16),
+        scissor_y[0] | (scissor_y[1] << 16),
+        size | (ports << 8),
+        cull,
+    ])
+
+
+def viewport(width, height, size=2, ports=0xE4, cull=0, scissor=None):
+    scissor = scissor or ((0, width - 1), (0, height - 1))
+    return config(width / 2, height / 2, width / 2, height / 2, 1 / width, 1 / height,
+                  scissor[0], scissor[1], size, ports, cull)
+
+
+def replace(registers, **changes):
+    names = {"scale_x": 0, "scale_y": 1, "offset_x": 2, "offset_y": 3, "half_x": 4, "half_y": 5,
+             "scissor_x": 6, "scissor_y": 7, "interleave": 8, "cull": 9}
+    registers = list(registers)
+    for name, value in changes.items():
+        registers[names[name]] = value
+    return model.make_config(registers)
+
+
+def screen_vertex(registers, px, py, w=1.0, z=0.5):
+    scale_x = float(model.to_fraction(registers[model.SCALE_X]))
+    scale_y = float(model.to_fraction(registers[model.SCALE_Y]))
+    offset_x = float(model.to_fraction(registers[model.OFFSET_X]))
+    offset_y = float(model.to_fraction(registers[model.OFFSET_Y]))
+    x = (px - offset_x) / scale_x
+    y = (py - offset_y) / scale_y
+    return [bits(x * w), bits(y * w), bits(z * w), bits(w)]
+
+
+def screen_triangle(registers, points, tag, ws=(1.0, 1.0, 1.0), zs=(0.5, 0.5, 0.5)):
+    return model.make_triangle(
+        [screen_vertex(registers, px, py, w, z) for (px, py), w, z in zip(points, ws, zs)], tag)
+
+
+def float_triangle(vertices, tag):
+    return model.make_triangle([[bits(value) for value in vertex] for vertex in vertices], tag)
+
+
+def signed_area(points):
+    (x0, y0), (x1, y1), (x2, y2) = points
+    return (x1 - x0) * (y2 - y0) - (x2 - x0) * (y1 - y0)
+
+
+# case collection
+
+class CaseSet:
+    def __init__(self, name):
+        self.name = name
+        self.configs = []
+        self.triangles = []
+        self.selections = []
+        self.labels = []
+
+    def use(self, registers):
+        registers = model.make_config(registers)
+        if registers not in self.configs:
+            self.configs.append(registers)
+        return self.configs.index(registers)
+
+    def add(self, registers, triangle, label, expect=None):
+        selection = self.use(registers)
+        triangle = (triangle & ~(0xFFFF << 384)) | ((len(self.triangles) & 0xFFFF) << 384)
+        result = model.evaluate(registers, triangle)
+        if expect is not None and not expect(result):
+            raise AssertionError(f"{self.name} case '{label}' gave {result.outcome} flags {result.flags:02x}")
+        self.triangles.append(triangle)
+        self.selections.append(selection)
+        self.labels.append(label)
+        return result
+
+    def grouped(self):
+        order = sorted(range(len(self.triangles)), key=lambda index: self.selections[index])
+        grouped = CaseSet(self.name)
+        grouped.configs = self.configs
+        for index in order:
+            triangle = self.triangles[index] & ~(0xFFFF << 384)
+            grouped.triangles.append(triangle | ((len(grouped.triangles) & 0xFFFF) << 384))
+            grouped.selections.append(self.selections[index])
+            grouped.labels.append(self.labels[index])
+        return grouped
+
+
+def outcome_is(*names):
+    return lambda result: result.outcome in names
+
+
+# workload
+
+WORKLOAD_WIDTH = 1920
+WORKLOAD_HEIGHT = 1080
+WORKLOAD_SCISSOR_Y = 1015
+
+
+def workload_triangle(rng, registers, kind, tag):
+    width, height = WORKLOAD_WIDTH, WORKLOAD_HEIGHT
+    front = rng.random() < 0.72
+    size = math.exp(rng.uniform(math.log(2.0), math.log(60.0)))
+    w_base = math.exp(rng.uniform(math.log(0.5), math.log(500.0)))
+    if kind == "large":
+        size = rng.uniform(400.0, 2500.0)
+    if kind == "far":
+        size = rng.uniform(0.3, 2.0)
+        w_base = rng.uniform(300.0, 2000.0)
+    if kind in ("onscreen", "far", "large", "near", "behind", "degenerate"):
+        cx, cy = rng.uniform(0, width), rng.uniform(0, WORKLOAD_SCISSOR_Y)
+    elif kind == "edge":
+        cx, cy = rng.choice([(rng.uniform(-size, size), rng.uniform(0, height)),
+                             (width + rng.uniform(-size, size), rng.uniform(0, height)),
+                             (rng.uniform(0, width), rng.uniform(-size, size))])
+    elif kind == "offscreen":
+        margin = size * 1.5 + 10
+        cx, cy = rng.choice([(-margin - rng.uniform(0, 2000), rng.uniform(-500, height + 500)),
+                             (width + margin + rng.uniform(0, 2000), rng.uniform(-500, height + 500)),
+                             (rng.uniform(-500, width + 500), -margin - rng.uniform(0, 1000)),
+                             (rng.uniform(-500, width + 500), height + margin + rng.uniform(0, 1000))])
+    elif kind == "hud":
+        size = rng.uniform(2.0, 8.0)
+        cx, cy = rng.uniform(0, width), rng.uniform(WORKLOAD_SCISSOR_Y + 14, height - 6)
+    angle = rng.uniform(0, 2 * math.pi)
+    points = []
+    for i in range(3):
+        theta = angle + i * 2 * math.pi / 3 + rng.uniform(-0.5, 0.5)
+        radius = size * rng.uniform(0.45, 1.15)
+        points.append((cx + radius * math.cos(theta), cy + radius * math.sin(theta)))
+    if (signed_area(points) > 0) != front:
+        points[1], points[2] = points[2], points[1]
+    if kind == "degenerate":
+        shape = rng.random()
+        if shape < 0.3:
+            points = [points[0]] * 3
+        elif shape < 0.7:
+            points[2] = points[rng.randrange(2)]
+        else:
+            t = rng.choice([0.25, 0.5, 0.75])
+            points[2] = (points[0][0] + t * (points[1][0] - points[0][0]),
+                         points[0][1] + t * (points[1][1] - points[0][1]))
+    ws = [w_base * (1 + rng.uniform(-0.08, 0.08)) for _ in range(3)]
+    zs = [rng.uniform(0.05, 0.99) for _ in range(3)]
+    if kind == "degenerate":
+        ws = [w_base] * 3
+        zs = [zs[0]] * 3
+    if kind == "near":
+        count = rng.choice([1, 2, 3])
+        for i in rng.sample(range(3), count):
+            zs[i] = -rng.uniform(0.01, 0.5)
+    vertices = [screen_vertex(registers, px, py, w, z) for (px, py), w, z in zip(points, ws, zs)]
+    if kind == "behind":
+        # a vertex behind the eye plane, as a clipped mesh edge crossing it would give
+        index = rng.randrange(3)
+        w = -rng.uniform(0.1, 0.5) * w_base
+        x = model.to_fraction(vertices[index][0]) / model.to_fraction(vertices[index][3])
+        vertices[index] = [bits(float(x) * w), bits(rng.uniform(-0.3, 0.3) * w), bits(0.5 * w), bits(w)]
+    return model.make_triangle(vertices, tag)
+
+
+def workload_set(rng):
+    cases = CaseSet("workload")
+    registers = config(960.0, 540.0, 960.0, 540.0, 1 / 1920, 1 / 1080, (0, 1919), (0, WORKLOAD_SCISSOR_Y),
+                       size=2, ports=0xE4, cull=1)
+    kinds = [("onscreen", 0.780), ("far", 0.040), ("edge", 0.040), ("offscreen", 0.060), ("hud", 0.030),
+             ("degenerate", 0.012), ("large", 0.012), ("near", 0.016), ("behind", 0.010)]
+    names = [name for name, _ in kinds]
+    weights = [weight for _, weight in kinds]
+    for index in range(4200):
+        kind = rng.choices(names, weights)[0]
+        cases.add(registers, workload_triangle(rng, registers, kind, index), kind)
+    return cases
+
+
+# random
+
+def random_config(rng, cull):
+    width = rng.choice([64, 320, 640, 1280, 1920, 2560, 3840, 4096])
+    height = rng.choice([48, 240, 480, 720, 1080, 1440, 2160, 4096])
+    scale_x = width / 2 * (1 + rng.uniform(-0.001, 0.001))
+    scale_y = height / 2 * (1 + rng.uniform(-0.001, 0.001)) * rng.choice([1, 1, 1, -1])
+    offset_x = width / 2 + rng.uniform(-100, 100)
+    offset_y = height / 2 + rng.uniform(-100, 100)
+    x0 = rng.randrange(0, width // 2)
+    y0 = rng.randrange(0, height // 2)
+    scissor_x = (x0, rng.randrange(x0, width))
+    scissor_y = (y0, rng.randrange(y0, height))
+    return config(scale_x, scale_y, offset_x, offset_y, 1 / width, 1 / height, scissor_x, scissor_y,
+                  size=rng.randrange(8), ports=rng.getrandbits(8), cull=cull)
+
+
+def random_binary32(rng, low, high):
+    exponent = rng.randint(low, high)
+    return (rng.getrandbits(1) << 31) | ((exponent + 127) << 23) | rng.getrandbits(23)
+
+
+def frustum_vertex(rng, w_exponent):
+    w = math.ldexp(rng.uniform(1, 2), w_exponent) * (-1 if rng.random() < 0.05 else 1)
+    x = w * rng.uniform(-1.3, 1.3)
+    y = w * rng.uniform(-1.3, 1.3)
+    z = w * rng.uniform(-0.2, 1.2)
+    return [bits(x), bits(y), bits(z), bits(w)]
+
+
+def random_triangle(rng, kind, tag):
+    if kind == "bits":
+        return model.make_triangle([[rng.getrandbits(32) for _ in range(4)] for _ in range(3)], tag)
+    if kind == "wide":
+        return model.make_triangle([[random_binary32(rng, -40, 40) for _ in range(4)] for _ in range(3)], tag)
+    exponent = {"frustum": rng.randint(-30, 30), "huge": rng.randint(40, 70),
+                "tiny": rng.randint(-70, -40), "inject": rng.randint(-10, 10)}[kind]
+    vertices = [frustum_vertex(rng, exponent + rng.randint(-2, 2)) for _ in range(3)]
+    if kind == "inject":
+        value = rng.choice([QUIET_NAN, SIGNALING_NAN, NEGATIVE_NAN, POSITIVE_INFINITY, NEGATIVE_INFINITY,
+                            SMALL_DENORMAL, LARGE_NEGATIVE_DENORMAL, 0, NEGATIVE_ZERO,
+                            rng.getrandbits(23) | (rng.getrandbits(1) << 31)])
+        vertices[rng.randrange(3)][rng.randrange(4)] = value
+    return model.make_triangle(vertices, tag)
+
+
+def random_set(rng):
+    cases = CaseSet("random")
+    configs = [random_config(rng, cull) for cull in (0, 1, 2, 3, 0, 1, 2, 3)]
+    kinds = [("bits", 0.10), ("wide", 0.22), ("frustum", 0.43), ("huge", 0.10), ("tiny", 0.05), ("inject", 0.10)]
+    names = [name for name, _ in kinds]
+    weights = [weight for _, weight in kinds]
+    for index in range(2000):
+        kind = rng.choices(names, weights)[0]
+        registers = configs[index * len(configs) // 2000]
+        cases.add(registers, random_triangle(rng, kind, index), kind)
+    return cases
+
+
+# special
+
+def special_set(rng):
+    cases = CaseSet("special")
+    base = viewport(1024, 768)
+    big = viewport(4096, 4096)
+
+    def at(registers, points, label, expect=None, ws=(1.0, 1.0, 1.0), zs=(0.5, 0.5, 0.5)):
+        return cases.add(registers, screen_triangle(registers, points, 0, ws, zs), label, expect)
+
+    front = [(256.0, 200.0), (820.0, 240.0), (560.0, 650.0)]
+    back = [front[0], front[2], front[1]]
+    front_vertices = [[-0.5, -0.4, 0.5, 1.0], [0.75, -0.375, 0.625, 1.25], [0.2, 1.4, 1.0, 2.0]]
+    front_bits = [[bits(value) for value in vertex] for vertex in front_vertices]
+
+    # plain triangles first
+    at(base, front, "front", outcome_is("drawn"))
+    at(base, back, "back", lambda r: r.outcome == "drawn" and r.flags == model.FLAG_BACK_FACING)
+    cases.add(base, model.make_triangle(front_bits), "front, w 1 to 2", outcome_is("drawn"))
+    review = [[0.0, 0.0, 0.5, 1.0], [0.0, 0.5, 0.5, 1.0], [0.5, 0.0, 0.5, 1.0]]
+    cases.add(base, float_triangle(review, 0), "review case clockwise", outcome_is("drawn"))
+    cases.add(base, float_triangle([review[0], review[2], review[1]], 0), "review case counter-clockwise",
+              outcome_is("drawn"))
+
+    # non-finite and denormal in every field
+    specials = [("quiet NaN", QUIET_NAN), ("signaling NaN", SIGNALING_NAN), ("negative NaN", NEGATIVE_NAN),
+                ("+inf", POSITIVE_INFINITY), ("-inf", NEGATIVE_INFINITY), ("denormal", SMALL_DENORMAL),
+                ("negative denormal", LARGE_NEGATIVE_DENORMAL)]
+    for vertex in range(3):
+        for component, axis in enumerate("xyzw"):
+            for name, value in specials:
+                vertices = [list(v) for v in front_bits]
+                vertices[vertex][component] = value
+                finite = name.endswith("denormal")
+                cases.add(base, model.make_triangle(vertices), f"{name} in v{vertex}.{axis}",
+                          (lambda r: r.outcome != "killed") if finite else outcome_is("killed"))
+
+    # zeros and w at or below zero
+    signed_zero = [[NEGATIVE_ZERO, NEGATIVE_ZERO, NEGATIVE_ZERO, power(0)]] + front_bits[1:]
+    cases.add(base, model.make_triangle(signed_zero), "v0 at -0, -0, -0", outcome_is("drawn"))
+    cases.add(base, model.make_triangle([[0, 0, 0, power(0)]] + front_bits[1:]), "v0 at +0, +0, +0",
+              outcome_is("drawn"))
+    for vertex in range(3):
+        for name, value in (("+0", 0), ("-0", NEGATIVE_ZERO), ("-denormal", 0x80000010)):
+            vertices = [list(v) for v in front_bits]
+            vertices[vertex][3] = value
+            vertices[vertex][2] = 0
+            cases.add(base, model.make_triangle(vertices), f"w {name} in v{vertex}",
+                      lambda r: r.outcome == "rejected" or r.flags & model.FLAG_GUARD)
+        vertices = [list(v) for v in front_bits]
+        vertices[vertex] = [bits(0.1), bits(-0.2), bits(-0.5), bits(-1.0)]
+        cases.add(base, model.make_triangle(vertices), f"w < 0 in v{vertex}",
+                  lambda r: r.flags & model.FLAG_GUARD and r.outcome != "rejected")
+    cases.add(base, model.make_triangle([[bits(0.1), bits(0.1), bits(-0.5), bits(-1.0)]] * 3),
+              "w < 0 in every vertex", outcome_is("rejected"))
+
+    # zero area
+    p0, p1, p2 = front_bits
+    # with w1 = 1.25, det is the rounding residue of p and is not zero
+    result = cases.add(base, model.make_triangle([p0, p1, p1]), "v2 repeats v1, det is a rounding residue",
+                       lambda r: r.outcome == "drawn" and r.back_facing)
+    assert exact_value(operation(result, "det")) != 0
+    for label, vertices in (("v1 repeats v0", [p0, p0, p2]), ("v2 repeats v0", [p0, p1, p0]),
+                            ("one point", [p1, p1, p1]),
+                            ("v2 = 2 * v0", [p0, p1, [bits(2 * model.to_fraction(x)) for x in p0]])):
+        cases.add(base, model.make_triangle(vertices), f"zero area, {label}", outcome_is("zero_area"))
+    collinear = [[-0.5, -0.25, 0.5, 1.0], [0.25, 0.125, 0.5, 1.0], [0.75, 0.375, 0.5, 1.0]]
+    cases.add(base, float_triangle(collinear, 0), "zero area, collinear", outcome_is("zero_area"))
+    homogeneous = [[0.25, 0.5, 0.5, 0.75], [0.5, -0.25, 0.5, 1.0], [0.75, 0.25, 1.0, 1.75]]
+    result = cases.add(base, float_triangle(homogeneous, 0), "zero area, v2 = v0 + v1, det cancels exactly",
+                       lambda r: r.outcome == "zero_area" and not r.back_facing)
+    assert exact_value(operation(result, "det")) == 0 and operation(result, "p").bits != 0
+
+    # cull modes with both windings
+    for mode in range(4):
+        registers = replace(base, cull=mode)
+        at(registers, front, f"cull mode {mode}, front",
+           outcome_is("culled" if mode & 2 else "drawn"))
+        at(registers, back, f"cull mode {mode}, back",
+           outcome_is("culled" if mode & 1 else "drawn"))
+        cases.add(registers, float_triangle(review, 0), f"cull mode {mode}, review case clockwise",
+                  outcome_is("culled" if mode & 1 else "drawn"))
+
+    # scissor at its limits
+    corner = replace(base, scissor_x=0, scissor_y=0)
+    at(corner, [(-5.0, -5.0), (3.0, -5.0), (-5.0, 3.0)], "scissor at pixel 0, corner triangle",
+       lambda r: r.outcome == "drawn" and r.box == (0, 0, 0, 0))
+    at(corner, [(10.0, 10.0), (20.0, 10.0), (10.0, 20.0)], "scissor at pixel 0, triangle beside it",
+       outcome_is("empty_box"))
+    high = config(2048.0, 2048.0, 65000.0, 65000.0, 1 / 4096, 1 / 4096, (63000, 65535), (63000, 65535))
+    at(high, [(65500.0, 65500.0), (65530.0, 65502.0), (65510.0, 65531.0)], "scissor to 65535, inside",
+       outcome_is("drawn"))
+    at(high, [(65520.0, 65520.0), (65600.0, 65525.0), (65530.0, 65700.0)], "scissor to 65535, clamped",
+       lambda r: r.outcome == "drawn" and r.box[2:] == (65535, 65535))
+    at(high, [(65540.0, 65000.0), (66000.0, 65010.0), (65600.0, 65400.0)], "beyond pixel 65535",
+       outcome_is("empty_box"))
+    at(high, [(64000.0, 64000.0), (67040.0, 64010.0), (64100.0, 67040.0)], "to the viewport edge at 67048",
+       lambda r: r.outcome == "drawn" and r.box[2:] == (65535, 65535))
+    full = config(2048.0, 2048.0, 0.0, 0.0, 1 / 4096, 1 / 4096, (0, 65535), (0, 65535))
+    at(full, [(-100.0, -100.0), (-50.0, -100.0), (-100.0, -50.0)], "negative pixels only", outcome_is("empty_box"))
+    at(full, [(-50.0, -50.0), (50.0, -50.0), (-50.0, 50.0)], "clamped at pixel 0",
+       lambda r: r.outcome == "drawn" and r.box[:2] == (0, 0))
+    at(full, [(1.5, 1.5), (2.5, 1.5), (1.5, 2.5)], "widening stops at pixel 0",
+       lambda r: r.outcome == "drawn" and r.box[:2] == (0, 0))
+
+    # empty scissor
+    empty_x = replace(base, scissor_x=100 | (99 << 16))
+    empty_y = replace(base, scissor_y=200 | (199 << 16))
+    for name, registers in (("x", empty_x), ("y", empty_y)):
+        at(registers, front, f"empty scissor in {name}", outcome_is("empty_box"))
+        vertices = [list(v) for v in front_bits]
+        vertices[1] = [bits(0.1), bits(-0.2), bits(-0.5), bits(-1.0)]
+        cases.add(registers, model.make_triangle(vertices), f"empty scissor in {name}, guard",
+                  outcome_is("empty_box"))
+
+    # largest viewport
+    at(big, [(0.0, 0.0), (4096.0, 0.0), (0.0, 4096.0)], "4096 viewport, corners on the planes",
+       lambda r: r.outcome == "drawn" and r.box == (0, 0, 4095, 4095))
+    cases.add(big, float_triangle([[-1.0, -1.0, 0.0, 1.0], [1.0, -1.0, 1.0, 1.0], [1.0, 1.0, 0.5, 1.0]], 0),
+              "4096 viewport, x = +-w, z = 0 and w", outcome_is("drawn"))
+    cases.add(big, float_triangle([[-2.0, -2.0, 0.0, 2.0], [3.0, -3.0, 3.0, 3.0], [0.5, 0.5, 0.0, 0.5]], 0),
+              "4096 viewport, vertices on the planes at several w", outcome_is("drawn"))
+
+    # interleave sizes and port patterns
+    patterns = [0xE4, 0x1B, 0x00, 0x55, 0xAA, 0xFF, 0x4E, 0xB1]
+    for size in range(8):
+        registers = replace(big, interleave=size | (patterns[size] << 8))
+        tile = 1 << (size + 3)
+        for tx, ty in ((1, 1), (2, 1), (1, 2), (2, 2)):
+            cx, cy = (tx + 0.5) * tile, (ty + 0.5) * tile
+            at(registers, [(cx - 0.6, cy - 0.6), (cx + 0.6, cy - 0.6), (cx, cy + 0.6)],
+               f"interleave {size}, inside tile ({tx}, {ty})",
+               lambda r: r.outcome == "drawn" and bin(r.mask).count("1") == 1)
+        edge_x, edge_y = 2 * tile, 2 * tile
+        at(registers, [(edge_x - 1.0, cy - 0.6), (edge_x + 1.0, cy - 0.6), (edge_x, cy + 0.6)],
+           f"interleave {size}, across x", outcome_is("drawn"))
+        at(registers, [(cx - 0.6, edge_y - 1.0), (cx + 0.6, edge_y - 1.0), (cx, edge_y + 1.0)],
+           f"interleave {size}, across y", outcome_is("drawn"))
+        at(registers, [(edge_x - 1.0, edge_y - 1.0), (edge_x + 1.0, edge_y - 1.0), (edge_x, edge_y + 1.0)],
+           f"interleave {size}, across a corner", outcome_is("drawn"))
+        at(registers, [(tile - 3.0, tile - 3.0), (3 * tile, tile), (tile, 3 * tile)],
+           f"interleave {size}, over three tiles", outcome_is("drawn"))
+
+    # coefficients that overflow
+    def big_vertices(label, vertices, registers=base, expect=outcome_is("overflow"), names=None):
+        result = cases.add(registers, model.make_triangle(vertices), label, expect)
+        if names is not None:
+            overflowed = {op.name for op in result.operations if op.overflow}
+            assert set(names) <= overflowed, (label, overflowed)
+        return result
+
+    one = power(0)
+    half = power(-1)
+    big_vertices("a0 overflows", [front_bits[0], [0, power(70), half, one], [0, 0, half, power(60)]],
+                 names={"a0"})
+    big_vertices("b1 overflows", [[power(70), 0, half, one], front_bits[1], [0, 0, half, power(60)]])
+    big_vertices("c2 overflows", [[power(64), 0, half, one], [0, power(64), half, one], [0, 0, half, one]],
+                 names={"c2"})
+
+    # p at 2^128, and det = p: (2^25 - 1) * 2^103 ties to 2^128, (2^24 - 1) * 2^104 is the largest finite value
+    tie_high = [[scaled(1801, 45), 0, 0, one], [0, power(45), 0, one], [0, 0, 0, scaled(18631, 13)]]
+    result = big_vertices("p ties at 2^128", tie_high, names={"p"})
+    assert is_tie(exact_value(operation(result, "p")))
+    largest = [[scaled(4095, 46), 0, 0, one], [0, power(45), 0, one], [0, 0, 0, scaled(4097, 13)]]
+    result = big_vertices("p and det are the largest finite value", largest, replace(base, half_x=0, half_y=0),
+                          lambda r: r.outcome == "drawn" and r.record >> 288 & 0xFFFFFFFF == MAX_FINITE)
+    assert exact_value(operation(result, "p")) == (2 ** 24 - 1) * Fraction(2) ** 104
+    det_only = [[power(64), power(52), half, power(40)], [power(52), power(64), half, one],
+                [scaled(-1, 0), 0, half, one]]
+    result = big_vertices("det alone overflows", det_only, replace(base, half_x=0, half_y=0), names={"det"})
+    assert [op.name for op in result.operations if op.overflow] == ["det"]
+    result = big_vertices("c2 is the largest finite value",
+                          [[power(64), power(52), half, one], [power(52), power(64), half, one], [0, 0, half, one]],
+                          replace(base, half_x=0, half_y=0),
+                          lambda r: r.outcome == "drawn" and r.record >> 64 + 192 & 0xFFFFFFFF == MAX_FINITE)
+    result = big_vertices("c2 ties at 2^128",
+                          [[power(64), power(52), half, one], [power(51), power(64), half, one], [0, 0, half, one]],
+                          names={"c2"})
+    assert is_tie(exact_value(operation(result, "c2")))
+
+    # p at 2^-126, and det = p: (2^25 - 1) * 2^-151 ties to 2^-126, (2^24 - 1) * 2^-150 is below it
+    tie_low = [[scaled(1801, -68), 0, 0, one], [0, power(-68), 0, one], [0, 0, 0, scaled(18631, -15)]]
+    result = cases.add(base, model.make_triangle(tie_low), "p ties at 2^-126",
+                       lambda r: r.outcome == "drawn" and r.record >> 288 & 0xFFFFFFFF == 0x00800000)
+    assert is_tie(exact_value(operation(result, "p")))
+    below = [[scaled(4095, -69), 0, 0, one], [0, power(-68), 0, one], [0, 0, 0, scaled(4097, -13)]]
+    cases.add(base, model.make_triangle(below), "p just below 2^-126", outcome_is("zero_area"))
+    below[0][0] |= 0x80000000
+    result = cases.add(base, model.make_triangle(below), "p just above -2^-126 gives -0, det +0", outcome_is("zero_area"))
+    assert operation(result, "p").bits == NEGATIVE_ZERO and operation(result, "det").bits == 0
+    above = [[scaled(4097, -69), 0, 0, one], [0, power(-68), 0, one], [0, 0, 0, scaled(4097, -13)]]
+    cases.add(base, model.make_triangle(above), "p just above 2^-126, a tie to even",
+              lambda r: r.outcome == "drawn" and r.record >> 288 & 0xFFFFFFFF == 0x00801000)
+
+    # dilation at its limits
+    h = Fraction(1, 2048)
+    fine = config(1024.0, 1024.0, 1024.0, 1024.0, 1 / 2048, 1 / 2048, (0, 2047), (0, 2047))
+    found = 0
+    for sx in (1, -1):
+        for sy in (1, -1):
+            for side in (1, -1):
+                q = (sx * h, sy * h)
+                d = (Fraction(1, 4), Fraction(1, 8))
+                v1 = (q[0] + d[0], q[1] + d[1])
+                v2 = (q[0] - d[0], q[1] - d[1])
+                v0 = (q[0] - side * Fraction(1, 4), q[1] + side * Fraction(1, 2))
+                triangle = float_triangle([[float(v0[0]), float(v0[1]), 0.5, 1.0],
+                                           [float(v1[0]), float(v1[1]), 0.5, 1.0],
+                                           [float(v2[0]), float(v2[1]), 0.5, 1.0]], 0)
+                result = model.evaluate(fine, triangle)
+                if operation(result, "c0'").bits == 0 and result.outcome == "drawn":
+                    cases.add(fine, triangle, f"dilated c0 cancels to +0 ({sx}, {sy}, {side})",
+                              outcome_is("drawn"))
+                    found += 1
+    assert found >= 2, found
+    tiny = replace(base, half_x=power(-126), half_y=power(-126))
+    small_edge = [[bits(0.5), bits(-0.5), half, one], [power(-4), power(-4), half, one],
+                  [power(-3, True), power(-3, True), half, one]]
+    result = cases.add(tiny, model.make_triangle(small_edge), "dilated c0 rounds up to 2^-126",
+                       lambda r: r.outcome == "drawn" and operation(r, "c0'").bits in (0x00800000, 0x80000000))
+    shrink = replace(base, half_x=power(-126, True), half_y=0)
+    cases.add(shrink, model.make_triangle(small_edge), "dilated c0 negative below 2^-126",
+              lambda r: r.outcome == "drawn" and operation(r, "c0'").bits in (0x00800000, 0x80000000))
+    assert {operation(model.evaluate(registers, model.make_triangle(small_edge)), "c0'").bits
+            for registers in (tiny, shrink)} == {0x00800000, 0x80000000}
+    huge = replace(base, half_x=power(100), half_y=power(100))
+    steep = [[scaled(2 ** 26 - 4, 0), scaled(-(2 ** 26) + 12, 0), half, one], [0, 0, half, one],
+             [scaled(2 ** 27 - 16, 0), scaled(-(2 ** 27), 0), half, one]]
+    for label, vertices in (("dilated c0 is the largest finite value", steep),
+                            ("dilated c0 overflows", [steep[0], steep[1],
+                                                      [scaled(2 ** 27 - 8, 0), steep[2][1], half, one]])):
+        result = model.evaluate(huge, model.make_triangle(vertices))
+        if result.back_facing:
+            vertices = [vertices[0], vertices[2], vertices[1]]
+        edge = "c1'" if result.back_facing else "c0'"
+        if label.endswith("overflows"):
+            big_vertices(label, vertices, huge, names={edge})
+        else:
+            result = cases.add(huge, model.make_triangle(vertices), label,
+                               lambda r: r.outcome == "drawn" and MAX_FINITE in
+                               [op.bits for op in r.operations if op.name.endswith("'")])
+    negative_huge = replace(base, half_x=power(100, True), half_y=power(100, True))
+    result = cases.add(negative_huge, model.make_triangle(steep), "dilated c0 at or below -2^128",
+                       lambda r: r.outcome == "drawn" and 0xFF7FFFFF in
+                       [op.bits for op in r.operations if op.name.endswith("'")])
+    cases.add(replace(base, half_x=POSITIVE_INFINITY), model.make_triangle(front_bits),
+              "half_pixel_x is +inf", outcome_is("overflow"))
+    cases.add(replace(base, half_y=QUIET_NAN), model.make_triangle(front_bits),
+              "half_pixel_y is NaN", outcome_is("overflow"))
+    cases.add(replace(base, half_x=SMALL_DENORMAL, half_y=LARGE_NEGATIVE_DENORMAL), model.make_triangle(front_bits),
+              "half pixel registers denormal", outcome_is("drawn"))
+    cases.add(replace(base, scale_x=SMALL_DENORMAL, offset_y=LARGE_NEGATIVE_DENORMAL),
+              model.make_triangle(front_bits), "viewport scale and offset denormal", outcome_is("drawn"))
+
+    # ties in nearest rounding, found by search over short coordinates
+    wanted = {"a": 2, "b": 2, "c": 2, "p": 2, "det": 2}
+    trials = 0
+    while any(wanted.values()):
+        trials += 1
+        assert trials < 200000, wanted
+        vertices = []
+        for _ in range(3):
+            w = rng.choice([1, 2, 3, 5, 7, 1.5, 0.75, 1.25])
+            vertices.append([rng.randint(-2 ** 12, 2 ** 12) / 2 ** 12 * w * rng.choice([1, 1 + 2 ** -12]),
+                             rng.randint(-2 ** 12, 2 ** 12) / 2 ** 12 * w * rng.choice([1, 1 - 2 ** -11]),
+                             0.5 * w, w * rng.choice([1, 1 + 2 ** -13, 1 - 2 ** -14])])
+        triangle = float_triangle(vertices, 0)
+        result = model.evaluate(base, triangle)
+        if result.outcome != "drawn":
+            continue
+        for op in result.operations:
+            kind = op.name.rstrip("012")
+            if kind in wanted and wanted[kind] and not op.round_up and is_tie(exact_value(op)):
+                wanted[kind] -= 1
+                cases.add(base, triangle, f"tie in {op.name}", outcome_is("drawn"))
+                break
+
+    # partial cancellation in det
+    found = 0
+    trials = 0
+    while found < 3:
+        trials += 1
+        assert trials < 200000
+        k = rng.randint(4, 20)
+        vertices = [[rng.randint(-2 ** k, 2 ** k), rng.randint(-2 ** k, 2 ** k), 0, 2 ** k] for _ in range(2)]
+        t = rng.choice([Fraction(1, 2), Fraction(1, 3), Fraction(3, 4)])
+        third = [vertices[0][i] * t + vertices[1][i] * (1 - t) for i in range(4)]
+        third[0] += rng.choice([1, -1, 2])
+        vertices.append(third)
+        triangle = float_triangle([[float(v) for v in vertex] for vertex in vertices], 0)
+        result = model.evaluate(base, triangle)
+        if result.outcome != "drawn":
+            continue
+        det = operation(result, "det")
+        largest_term = max(abs(model.to_fraction(det.inputs[0]) * model.to_fraction(det.inputs[1])),
+                           abs(model.to_fraction(det.inputs[4])))
+        if abs(exact_value(det)) * 2 ** 20 < largest_term:
+            cases.add(base, triangle, "det cancels to a small value", outcome_is("drawn"))
+            found += 1
+
+    # vertices far outside
+    for label, value, component in (("x = 1e6 w", 1e6, 0), ("x = -1e30 w", -1e30, 0), ("y = 3e38", 3e38, 1),
+                                    ("x = 5 w", 5.0, 0), ("y = -4.5 w", -4.5, 1)):
+        vertices = [list(v) for v in front_bits]
+        vertices[0][component] = bits(value)
+        cases.add(base, model.make_triangle(vertices), f"far outside, {label}",
+                  lambda r: r.outcome in ("drawn", "overflow"))
+
+    # outcome precedence
+    outside = [[bits(2.0), bits(0.1), half, one], [bits(3.0), bits(-0.4), half, one],
+               [bits(5.0), bits(0.3), half, one]]
+    cases.add(base, model.make_triangle(outside), "rejected, x > w everywhere", outcome_is("rejected"))
+    poisoned = [list(v) for v in outside]
+    poisoned[2][2] = QUIET_NAN
+    cases.add(base, model.make_triangle(poisoned), "killed before rejected", outcome_is("killed"))
+    cases.add(base, model.make_triangle([[power(65), 0, half, power(64)], [power(66), 0, half, power(64)],
+                                         [power(65), power(63), half, power(64)]]),
+              "rejected before overflow", lambda r: r.outcome == "rejected" and r.flags & model.FLAG_OVERFLOW)
+    cases.add(replace(base, cull=3), model.make_triangle([[power(64), 0, half, one], [0, power(64), half, one],
+                                                          [0, 0, half, one]]),
+              "overflow before cull", outcome_is("overflow"))
+    for label, vertices in (("z < 0 everywhere", [[0, 0, bits(-0.5), one], [half, 0, bits(-0.1), one],
+                                                  [0, half, bits(-0.2), one]]),
+                            ("z > w everywhere", [[0, 0, bits(1.5), one], [half, 0, bits(1.1), one],
+                                                  [0, half, bits(2.0), one]]),
+                            ("y < -w everywhere", [[0, bits(-2.0), half, one], [half, bits(-1.5), half, one],
+                                                   [0, bits(-3.0), half, one]]),
+                            ("y > w everywhere", [[0, bits(2.0), half, one], [half, bits(1.5), half, one],
+                                                  [0, bits(3.0), half, one]]),
+                            ("x < -w everywhere", [[bits(-2.0), 0, half, one], [bits(-1.5), half, half, one],
+                                                   [bits(-3.0), 0, half, one]])):
+        cases.add(base, model.make_triangle(vertices), f"rejected, {label}", outcome_is("rejected"))
+    cases.add(base, model.make_triangle([[0, 0, 0, one], [half, 0, one, one], [0, half, half, one]]),
+              "z on both planes", outcome_is("drawn"))
+
+    return cases.grouped()
+
+
+# burst
+
+def burst_set(rng):
+    cases = CaseSet("burst")
+    registers = config(960.0, 540.0, 960.0, 540.0, 1 / 1920, 1 / 1080, (0, 1919), (0, 1079),
+                       size=2, ports=0xE4, cull=1)
+    for index in range(64):
+        tx = 2 * rng.randrange(30)
+        ty = 2 * rng.randrange(16) + 1
+        left, top = tx * 32 + 4, ty * 32 + 4
+        points = [(left + rng.uniform(0, 23), top + rng.uniform(0, 23)) for _ in range(3)]
+        while abs(signed_area(points)) < 4:
+            points = [(left + rng.uniform(0, 23), top + rng.uniform(0, 23)) for _ in range(3)]
+        if signed_area(points) < 0:
+            points[1], points[2] = points[2], points[1]
+        cases.add(registers, screen_triangle(registers, points, 0), f"tile ({tx}, {ty})",
+                  lambda r: r.outcome == "drawn" and r.mask == 0x4)
+    return cases
+
+
+# ring
+
+SEND = 0
+WAIT_COMMIT = 1
+
+
+def ring_actions(rng):
+    actions = []
+
+    def send(write, address, data=0):
+        actions.append((SEND, write, address, data))
+
+    def wait():
+        actions.append((WAIT_COMMIT, 0, 0, 0))
+
+    status = 0xE1
+    commit = 0xE0
+    send(0, status)
+    workload = [bits(960.0), bits(540.0), bits(960.0), bits(540.0), bits(1 / 1920), bits(1 / 1080),
+                1919 << 16, 1079 << 16, 0xE402, 1]
+    for register, value in enumerate(workload):
+        send(1, 0xF0 | register, value)
+    send(1, 0x50, bits(123.5))
+    send(1, 0xB9, 0xFFFFFFFF)
+    send(1, 0x38, 0xFFFFFFFF)
+    send(1, 0x7A, 0x12345678)
+    send(1, 0xC0, 0xDEADBEEF)
+    send(1, 0xD5, 0xDEADBEEF)
+    send(1, 0xE5, 0xDEADBEEF)
+    for tile in range(model.NUM_TILES):
+        for register in range(16):
+            send(0, tile << 4 | register)
+    for address in (0xC0, 0xC9, 0xD0, 0xDF, 0xE0, 0xE2, 0xEF, 0xF0, 0xF6, 0xF9, 0xFF, status):
+        send(0, address)
+
+    # commit, then requests that meet it
+    send(1, commit, 0)
+    send(1, 0xF0, bits(1.0))
+    send(0, status)
+    send(1, commit, 0)
+    send(1, status, 0x2)
+    send(0, status)
+    send(1, 0x31, bits(2.0))
+    send(0, status)
+    send(0, 0xF0)
+    wait()
+    send(0, status)
+    send(1, status, 0x2)
+    send(0, status)
+    for tile in (0, 3, 11):
+        for register in range(10):
+            send(0, tile << 4 | register)
+
+    # second commit with per-tile values
+    for tile in range(model.NUM_TILES):
+        send(1, tile << 4 | 9, tile & 3)
+        send(1, tile << 4 | 6, rng.getrandbits(32))
+    send(1, commit, 0xFFFFFFFF)
+    send(0, status)
+    wait()
+    send(0, status)
+    for tile in range(model.NUM_TILES):
+        send(0, tile << 4 | 6)
+        send(0, tile << 4 | 9)
+    return actions
+
+
+def ring_expected(actions):
+    ring = model.Ring()
+    expected = []
+    for action, write, address, data in actions:
+        if action == WAIT_COMMIT:
+            ring.commit_end()
+            expected.append(None)
+            continue
+        packet = ring.packet(write, address, data)
+        assert packet.data is not None, f"read of an unwritten register {address:02x}"
+        expected.append(packet)
+    return expected
+
+
+# output
+
+def header(command):
+    return f"// generated by {command}\n"
+
+
+def write_case_set(cases, directory, command):
+    results = model.run_block(cases.configs, cases.triangles, cases.selections)
+    name = cases.name
+    with open(directory / f"{name}.config.hex", "w") as out:
+        out.write(header(command))
+        for registers in cases.configs:
+            out.write(f"{model.config_word(registers):080x}\n")
+    with open(directory / f"{name}.tri.hex", "w") as out:
+        out.write(header(command))
+        for triangle in cases.triangles:
+            out.write(f"{triangle:0100x}\n")
+    with open(directory / f"{name}.exp.hex", "w") as out:
+        out.write(header(command))
+        for result in results:
+            out.write(f"{(result.mask << 408) | result.record:0103x}\n")
+    with open(directory / f"{name}.cfgsel.hex", "w") as out:
+        out.write(header(command))
+        for selection in cases.selections:
+            out.write(f"{selection:02x}\n")
+    with open(directory / f"{name}.count.hex", "w") as out:
+        out.write(header(command))
+        out.write(f"{len(cases.triangles):08x}\n{len(cases.configs):08x}\n")
+    with open(directory / f"{name}.labels.txt", "w") as out:
+        out.write(f"# generated by {command}\n")
+        out.write("# index configuration outcome mask label\n")
+        for index, (selection, result, label) in enumerate(zip(cases.selections, results, cases.labels)):
+            out.write(f"{index} {selection} {result.outcome} {result.mask:x} {label}\n")
+    counts = Counter(result.outcome for result in results)
+    ports = [len(stream) for stream in model.port_streams(results)]
+    return counts, ports
+
+
+def write_ring(actions, expected, directory, command):
+    with open(directory / "ring.in.hex", "w") as out:
+        out.write(header(command))
+        for action, write, address, data in actions:
+            out.write(f"{(action << 44) | (write << 40) | (address << 32) | data:012x}\n")
+    with open(directory / "ring.exp.hex", "w") as out:
+        out.write(header(command))
+        for packet in expected:
+            value = 0
+            if packet is not None:
+                value = (packet.valid << 41) | (packet.write << 40) | (packet.address << 32) | packet.data
+            out.write(f"{value:012x}\n")
+
+
+def reciprocal_bound(directory, command):
+    import numpy as np
+
+    fractions = np.arange(1 << 23, dtype=np.int64)
+    seeds = np.array(model.SEED_TABLE, dtype=np.int64)[fractions >> 17]
+    products = ((1 << 13) | (fractions >> 10)) * seeds
+    assert int(products.max()) <= 1 << 24
+    corrections = ((1 << 24) - products) >> 10
+    results = (seeds * corrections) >> 11
+
+    # r * m - 1 in float64 is exact here: the product has at most 36 bits
+    errors = results * ((1 << 23) + fractions) / float(1 << 35) - 1.0
+    low = int(errors.argmin())
+    high = int(errors.argmax())
+    worst = low if -errors[low] >= errors[high] else high
+    for index in (low, high):
+        m = 1 + Fraction(index, 1 << 23)
+        assert Fraction(int(results[index]), 4096) * m - 1 == Fraction(float(errors[index]))
+        assert model.reciprocal_integer(index) == int(results[index])
+    below = int((results < 2048).sum())
+    lines = [
+        f"# generated by {command}",
+        "# relative error of r = R * 2^(-12-E) against 1/w over every significand of w",
+        f"significands {1 << 23}",
+        f"R_min {int(results.min())}",
+        f"R_max {int(results.max())}",
+        f"R_below_2048 {below} (fractions 0x{int(np.nonzero(results < 2048)[0].min()):06x} to 0x7fffff)"
+        if below else "R_below_2048 0",
+        f"error_min {errors[low]:.9e} at fraction 0x{low:06x}",
+        f"error_max {errors[high]:.9e} at fraction 0x{high:06x}",
+        f"bound {abs(errors[worst]):.9e} = 2^{math.log2(abs(errors[worst])):.4f}",
+    ]
+    (directory / "reciprocal_bound.txt").write_text("\n".join(lines) + "\n")
+    return abs(float(errors[worst]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the vector files under tests/cases")
+    parser.add_argument("sets", nargs="*", metavar="SET",
+                        help=f"one or more of {', '.join(SETS)}; all by default")
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    arguments = parser.parse_args()
+    unknown = set(arguments.sets) - set(SETS)
+    if unknown:
+        parser.error(f"unknown set {', '.join(sorted(unknown))}")
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    builders = {"workload": workload_set, "random": random_set, "special": special_set, "burst": burst_set}
+    seeds = {"workload": 1, "random": 2, "special": 3, "burst": 4, "ring": 5}
+    for name in arguments.sets or SETS:
+        command = f"python3 tests/gen_cases.py {name}"
+        if name == "reciprocal":
+            bound = reciprocal_bound(arguments.out, command)
+            print(f"reciprocal: bound {bound:.6e}")
+            continue
+        rng = random.Random(seeds[name])
+        if name == "ring":
+            actions = ring_actions(rng)
+            write_ring(actions, ring_expected(actions), arguments.out, command)
+            print(f"ring: {len(actions)} actions")
+            continue
+        counts, ports = write_case_set(builders[name](rng), arguments.out, command)
+        total = sum(counts.values())
+        summary = " ".join(f"{outcome}={counts[outcome]}" for outcome in model.OUTCOMES)
+        print(f"{name}: {total} triangles {summary} port_results={ports}")
+
+
+if __name__ == "__main__":
+    main()
