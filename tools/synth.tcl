@@ -14,6 +14,14 @@ foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
 
+# hardened blocks by their views, last, since the first library gives the units
+if {[info exists ::env(SYNTH_BLOCKS)]} {
+  foreach {lef lib} $::env(SYNTH_BLOCKS) {
+    read_lef $lef
+    read_liberty $lib
+  }
+}
+
 # cells
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN, which SDFH replaces in layout
 set_dont_use $::env(DONT_USE)
