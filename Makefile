@@ -25,13 +25,17 @@ design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('d
 TILE_RTL ?= $(call design_files,tsu_tile)
 TOP_RTL ?= $(call design_files,tsu_top)
 
+# the top is synthesized with the tile as a hardened block, so without the tile's own sources
+TOP_SYNTH_RTL = $(filter-out $(filter-out rtl/common/%,$(call design_files,tsu_tile)),$(TOP_RTL))
+
 # a stamp holds the sums of its inputs and is rewritten only when they change, so dates alone redo nothing
 stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tile top synth-tile place-tile report-tile early-tile check-tile FORCE
-all: tile
+.PHONY: all tile top synth-tile place-tile report-tile views-tile early-tile check-tile synth-top place-top report-top early-top check-top FORCE
+all: tile top
 tile: report-tile check-tile
+top: report-top check-top
 
 # tile: synthesis
 synth-tile: build/tile/synth.v
@@ -49,11 +53,11 @@ TILE_STAGES := floorplan pins pdn scan_swap global_place scan_stitch detail_plac
 
 # $(1) level, $(2) stage, $(3) the stage before
 define layout_stage
-build/$(1)/stamps/$(2).sum: build/$(1)/$(3) flow/$(1)/$(2).tcl flow/$(1)/open.tcl constraints/tsu_$(1).sdc FORCE
+build/$(1)/stamps/$(2).sum: build/$(1)/$(3) flow/$(1)/$(2).tcl flow/$(1)/open.tcl constraints/tsu_$(1).sdc $(if $(filter top,$(1)),$$(TILE_VIEWS)) FORCE
 	$$(stamp)
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
 	@mkdir -p build/$(1)/logs build/$(1)/reports
-	@$(if $(filter %.v,$(3)),NETLIST=build/$(1)/$(3),IN_DB=build/$(1)/$(3)) OUT_DB=$$@ OUT_DEF=build/$(1)/$(2).def \
+	@$(if $(filter top,$(1)),$$(TOP_BLOCK_ENV)) $(if $(filter %.v,$(3)),NETLIST=build/$(1)/$(3),IN_DB=build/$(1)/$(3)) OUT_DB=$$@ OUT_DEF=build/$(1)/$(2).def \
 	  REPORTS=build/$(1)/reports $$(PNR) $$(PNR_LOG) build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null \
 	  || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
 endef
@@ -84,3 +88,63 @@ build/tile/stamps/check.sum: build/tile/detail_place.odb scripts/check_floorplan
 build/tile/reports/check_floorplan.txt: build/tile/stamps/check.sum
 	@CHECK_LEVEL=tile CHECK_DEF=build/tile/detail_place.def CHECK_FIGURES=build/tile/reports/cell_area.txt \
 	  $(TIMER) scripts/check_floorplan.tcl > $@.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|     chain|FLOORPLAN)" $@.log > $@; cat $@; exit $$status
+
+# tile views for the top, one corner a session, from constraints without input drivers
+views-tile: build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib build/tile/views/tsu_tile_TT.lib build/tile/views/tsu_tile_FF.lib
+build/tile/stamps/views.sum: build/tile/detail_place.odb flow/tile/views.tcl constraints/tsu_tile.sdc FORCE
+	$(stamp)
+build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib: build/tile/stamps/views.sum
+	@mkdir -p build/tile/views
+	@TSU_VIEWS=1 VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" IN_DB=build/tile/detail_place.odb OUT_LIB=build/tile/views/tsu_tile_SS.lib \
+	  OUT_LEF=build/tile/views/tsu_tile.lef $(PNR) $(PNR_LOG) build/tile/logs/views_SS.log flow/tile/views.tcl > /dev/null
+build/tile/views/tsu_tile_%.lib: build/tile/stamps/views.sum
+	@mkdir -p build/tile/views
+	@TSU_VIEWS=1 VIEW_CORNER=$* VIEW_LIBS="$($*_LIBS)" IN_DB=build/tile/detail_place.odb OUT_LIB=$@ \
+	  $(PNR) $(PNR_LOG) build/tile/logs/views_$*.log flow/tile/views.tcl > /dev/null
+
+# top: synthesis with the tile's slow view
+TILE_VIEWS := build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib
+TOP_BLOCK_ENV = TILE_LEF=build/tile/views/tsu_tile.lef TILE_LIB=build/tile/views/tsu_tile_SS.lib \
+  TILE_CELL_AREA=$$(awk '/cells with growth/ {print $$4}' build/tile/reports/floorplan.txt)
+synth-top: build/top/synth.v
+build/top/stamps/synth.sum: STAMP_SETTINGS = $(DONT_USE) $(SS_LIBS)
+build/top/stamps/synth.sum: $(TOP_SYNTH_RTL) $(TILE_VIEWS) constraints/tsu_top.sdc tools/synth.tcl FORCE
+	$(stamp)
+build/top/synth.v: build/top/stamps/synth.sum
+	@mkdir -p build/top/logs
+	@SYNTH_TOP=tsu_top SYNTH_OUT=build/top SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_SDC=constraints/tsu_top.sdc \
+	  SYNTH_BLOCKS="$(TILE_VIEWS)" SIGNOFF_SDC_DIR=/opt/signoff $(SYNTHESIZE) > build/top/logs/synth.log 2>&1 \
+	  || { tail -20 build/top/logs/synth.log; exit 1; }
+	@cat build/top/synth_cells.txt
+
+# top: layout stages
+$(eval $(call layout_stage,top,floorplan,synth.v))
+$(eval $(call layout_stage,top,pins,floorplan.odb))
+$(eval $(call layout_stage,top,pdn,pins.odb))
+$(eval $(call layout_stage,top,scan_swap,pdn.odb))
+$(eval $(call layout_stage,top,global_place,scan_swap.odb))
+$(eval $(call layout_stage,top,scan_stitch,global_place.odb))
+$(eval $(call layout_stage,top,detail_place,scan_stitch.odb))
+place-top: build/top/detail_place.odb
+
+# top: placed timing and the floorplan and scan check
+report-top: build/top/reports/placed_summary.txt
+build/top/stamps/report.sum: build/top/detail_place.odb flow/top/report_placed.tcl constraints/tsu_top.sdc FORCE
+	$(stamp)
+build/top/reports/placed_summary.txt: build/top/stamps/report.sum
+	@$(TOP_BLOCK_ENV) IN_DEF=build/top/detail_place.def REPORTS=build/top/reports \
+	  $(TIMER) -log build/top/logs/report_placed.log flow/top/report_placed.tcl > /dev/null
+	@cat $@
+
+check-top: build/top/reports/check_floorplan.txt
+build/top/stamps/check.sum: build/top/detail_place.odb scripts/check_floorplan.tcl flow/top/floorplan.tcl FORCE
+	$(stamp)
+build/top/reports/check_floorplan.txt: build/top/stamps/check.sum
+	@$(TOP_BLOCK_ENV) CHECK_LEVEL=top CHECK_DEF=build/top/detail_place.def \
+	  $(TIMER) scripts/check_floorplan.tcl > $@.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|     chain|FLOORPLAN)" $@.log > $@; cat $@; exit $$status
+
+# early sign-off on the placed DEF of each level
+early-tile: build/tile/detail_place.odb
+	$(EARLY) signoff/tsu_tile.toml --early build/tile/detail_place.def
+early-top: build/top/detail_place.odb
+	$(EARLY) signoff/tsu_top.toml --early build/top/detail_place.def

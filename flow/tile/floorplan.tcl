@@ -2,7 +2,7 @@ source flow/tile/open.tcl
 
 # outline from 70% utilization of the core, counting the scan flops and the clock tree ahead of time
 set utilization 0.70
-set aspect 1.27
+set die_width 65.664
 set margin 0.54
 
 set synthesized_cells [llength [$block getInsts]]
@@ -27,7 +27,6 @@ set tree_growth [expr {2.0 * ceil($flops / 12.0) * [$tree_buffer getWidth] * [$t
 set core_area [expr {($cell_area + $scan_growth + $tree_growth) / $utilization}]
 
 # die edges on a 1.728 um by 2.16 um grid, so that every routing layer's tracks line up in mirrored copies
-set die_width [expr {1.728 * ceil((sqrt($core_area / $aspect) + 2 * $margin) / 1.728)}]
 set die_height [expr {2.16 * ceil(($core_area / ($die_width - 2 * $margin) + 2 * $margin) / 2.16)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -47,6 +46,7 @@ puts $report [format "flops                  %9d" $flops]
 puts $report [format "synthesized area       %9.1f um2" $cell_area]
 puts $report [format "scan growth            %9.1f um2" $scan_growth]
 puts $report [format "clock tree growth      %9.1f um2" $tree_growth]
+puts $report [format "cells with growth      %9.1f um2" [expr {$cell_area + $scan_growth + $tree_growth}]]
 puts $report [format "core needed at %2.0f%%    %9.1f um2" [expr {100 * $utilization}] $core_area]
 puts $report [format "die                    %9.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                   %9.3f x %.3f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]

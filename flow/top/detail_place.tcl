@@ -1,0 +1,13 @@
+source flow/top/open.tcl
+
+estimate_parasitics -placement
+
+# a buffer at every port, then slew, capacitance and fanout repair
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

@@ -1,0 +1,27 @@
+source flow/top/open.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails on M1 and M2 and straps on M5 for the top's own cells, and a mesh on M8 and M9, whose M9 straps are the pins;
+# the keep-out's obstructions on M1 to M5 stop the lower layers there
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# each tile joins the mesh by via stacks from M8 down to its M5 straps
+define_pdn_grid -name tiles -macro -cells tsu_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+pdngen
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

@@ -1,0 +1,42 @@
+foreach lib $::env(SS_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(TILE_LIB)
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_lef $::env(TILE_LEF)
+read_def $::env(IN_DEF)
+read_sdc constraints/tsu_top.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set reports $::env(REPORTS)
+set summary [open $reports/placed_summary.txt w]
+foreach {label side} {setup max hold min} {
+  puts $summary [format "%-5s WNS %8.1f ps" $label [expr {1e12 * [sta::worst_slack_cmd $side]}]]
+  puts $summary [format "%-5s TNS %8.1f ps" $label [expr {1e12 * [sta::total_negative_slack_cmd $side]}]]
+}
+
+# cells by threshold flavour
+set counts {LVT 0 RVT 0 SLVT 0 other 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  switch -glob -- [[$inst getMaster] getName] {
+    TAPCELL* continue
+    tsu_tile continue
+    *_ASAP7_75t_SL { dict incr counts SLVT }
+    *_ASAP7_75t_L  { dict incr counts LVT }
+    *_ASAP7_75t_R  { dict incr counts RVT }
+    default        { dict incr counts other }
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+dict for {flavour count} $counts {
+  puts $summary [format "%-5s %7d %5.1f%%" $flavour $count [expr {100.0 * $count / $total}]]
+}
+close $summary
+
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/placed_setup.txt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $reports/placed_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt

@@ -1,0 +1,162 @@
+source flow/top/open.tcl
+
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set through [$driver getInst]
+    set net [[$through findITerm [expr {[string match ICG* [[$through getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  return ""
+}
+
+# snake through strips of about 4 um from west to east and back, so that the chain ends near the west pins
+proc snake_order {flops} {
+  set ys [lmap inst $flops {lindex [$inst getLocation] 1}]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set strips [expr {2 * max(1, int(ceil(($high - $low) / 8000.0)))}]
+  set strip_height [expr {($high - $low + 1.0) / $strips}]
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set strip [expr {int(($y - $low) / $strip_height)}]
+    lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}
+}
+
+# scan flops by clock domain
+set domains {gclk {} rclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [clock_source $inst]
+  if {![dict exists $domains $source]} {
+    error "scan stitch: [$inst getName] is clocked from '$source', which is neither gclk nor rclk"
+  }
+  dict lappend domains $source $inst
+}
+
+# top segments: the gclk flops in twelve groups of equal count from south to north, each ahead of the chain whose
+# first load lies at that rank of height, and every rclk flop ahead of chain 12
+set chain_loads {}
+for {set chain 0} {$chain < 12} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set first [lindex [$net getITerms] 0]
+  set y [expr {$first eq "" ? 0 : [lindex [[$first getInst] getLocation] 1]}]
+  lappend chain_loads [list $chain $y]
+}
+set by_height [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [dict get $domains gclk]]
+set band [expr {int(ceil([llength $by_height] / 12.0))}]
+set chains [lrepeat 13 {}]
+set rank 0
+foreach entry [lsort -integer -index 1 $chain_loads] {
+  set chain [lindex $entry 0]
+  lset chains $chain [snake_order [lrange $by_height [expr {$rank * $band}] [expr {($rank + 1) * $band - 1}]]]
+  incr rank
+}
+lset chains 12 [snake_order [dict get $domains rclk]]
+
+# a synchronizer's second stage follows its first stage, so that the first stage feeds only its own next flop
+set second_stage {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.+)\.stage2\$} [$inst getName] -> prefix]} {
+    dict set second_stage $prefix $inst
+  }
+}
+set chains [lmap flops $chains {
+  set ordered {}
+  foreach inst $flops {
+    if {[regexp {^(.+)\.stage2\$} [$inst getName]]} {
+      continue
+    }
+    lappend ordered $inst
+    if {[regexp {^(.+)\.stage1\$} [$inst getName] -> prefix] && [dict exists $second_stage $prefix]} {
+      lappend ordered [dict get $second_stage $prefix]
+    }
+  }
+  set ordered
+}]
+foreach flops $chains {
+  set names [lmap inst $flops {$inst getName}]
+  for {set position 0} {$position < [llength $names]} {incr position} {
+    if {[regexp {^(.+)\.stage1\$} [lindex $names $position] -> prefix] && [dict exists $second_stage $prefix]
+        && [lindex $flops $position+1] ne [dict get $second_stage $prefix]} {
+      error "scan stitch: $prefix.stage1 is not followed by its second stage"
+    }
+  }
+}
+
+# stitch: scan_in -> SI ... QN -> the loads that scan_in had, a tile's scan input or scan_out
+set link 0
+set report [open $::env(REPORTS)/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set flops [lindex $chains $chain]
+  if {![llength $flops]} continue
+  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set loads [$scan_in getITerms]
+  set scan_out_ports [lmap bterm [$scan_in getBTerms] {if {[$bterm getIoType] eq "OUTPUT"} {set bterm} else continue}]
+  set previous $scan_in
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_link_[incr link]]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  foreach bterm $scan_out_ports {
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  puts $report "chain $chain: [llength $flops] top flops ahead of [llength $loads] loads, first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
+}
+close $report
+
+# scan_en tree: a buffer for each 10 um square of loads, and one for each 40 um square of those buffers
+proc buffer_tree {root loads bin master prefix} {
+  set block [ord::get_db_block]
+  set bins {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend bins "[expr {int($x / $bin)}] [expr {int($y / $bin)}]" $iterm
+  }
+  set inputs {}
+  set count 0
+  foreach {key members} $bins {
+    set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_[incr count]]
+    set net [odb::dbNet_create $block ${prefix}_net_$count]
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $root
+    lappend inputs [$buffer findITerm A]
+  }
+  return $inputs
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set loads [lmap iterm [$scan_enable getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+set leaves [buffer_tree $scan_enable $loads 10000 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
+buffer_tree $scan_enable $leaves 40000 [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_en_trunk
+global_connect
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)

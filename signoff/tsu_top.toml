@@ -1,0 +1,66 @@
+include = "signoff/tsu_top.limits.toml"
+design = "designs/tsu_top.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsu_top.sdc"]
+vars = { TSU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsu_top.sdc"]
+vars = { TSU_MODE = "shift" }
+
+[[macro]]
+name = "tsu_tile"
+lef = "build/tile/views/tsu_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/views/tsu_tile_SS.lib", typical = "build/tile/views/tsu_tile_TT.lib", fast = "build/tile/views/tsu_tile_FF.lib" }
+
+# reset, retimed by two flops behind the west pin
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.280]
+
+# the port budgets hold in shift as written for func
+[[timing.port]]
+name = "pa_*"
+modes = ["shift"]
+input_ns = [0.0, 0.280]
+output_ns = [0.0, 0.280]
+
+[[timing.port]]
+name = "sconv*"
+modes = ["shift"]
+input_ns = [0.0, 0.345]
+output_ns = [0.0, 0.345]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+# scan chain ends
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+output_ns = [0.0, 0.200]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops join the chains by location after global placement; the RTL threads only the tiles"
