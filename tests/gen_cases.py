@@ -425,6 +425,12 @@ def special_set(rng):
               "4096 viewport, x = +-w, z = 0 and w", outcome_is("drawn"))
     cases.add(big, float_triangle([[-2.0, -2.0, 0.0, 2.0], [3.0, -3.0, 3.0, 3.0], [0.5, 0.5, 0.0, 0.5]], 0),
               "4096 viewport, vertices on the planes at several w", outcome_is("drawn"))
+    # the top thirteen fraction bits of w all set give R = 2047
+    for w in (0x3FFFFC00, 0x3FFFFFFF, 0x457FFE01):
+        scale = model.to_fraction(w)
+        corners = [[-0.95, -0.9, 0.5], [0.97, -0.96, 0.5], [0.93, 0.99, 0.5]]
+        vertices = [[bits(float(value * scale)) for value in corner] + [w] for corner in corners]
+        cases.add(big, model.make_triangle(vertices), f"4096 viewport, w {w:08x} with R = 2047", outcome_is("drawn"))
 
     # interleave sizes and port patterns
     patterns = [0xE4, 0x1B, 0x00, 0x55, 0xAA, 0xFF, 0x4E, 0xB1]
