@@ -25,8 +25,8 @@ def bit_value(bits):
     return model.to_fraction(bits)
 
 
+# distance from the centre, computed minus exact position, and whether the box holds the vertex
 def projection_error(coordinate, w, scale, offset):
-    """Returns (distance from the centre, computed minus exact position, conservative)."""
     exact_offset = bit_value(scale) * bit_value(coordinate) / bit_value(w)
     exact = exact_offset + bit_value(offset)
     position = model.screen_position(coordinate, w, scale, offset)
