@@ -123,7 +123,9 @@ until written.
    ===========  ==========  ======  ===============================================
 
 ``pending`` is set from the cycle the commit write passes the top node until
-the commit ends. ``write_dropped`` is set when the top node drops a write and
+the commit ends. While it is set, the top node drops every write whose node
+field is not 14, and every commit write. Writes to the status register pass.
+Register bits that the tables do not name are not stored and read as zero. ``write_dropped`` is set when the top node drops a write and
 stays set until cleared or until a ring reset. ``config_valid`` is the active
 configuration's valid bit, brought to ``rclk`` through a synchronizer.
 

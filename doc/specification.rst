@@ -158,7 +158,9 @@ Culling
 ~~~~~~~
 
 ``cull_mode`` 0 culls nothing, 1 culls back-facing triangles, 2 culls
-triangles with a positive determinant and 3 culls both. A zero-area triangle
+triangles whose rounded determinant is positive and 3 culls both. The sign
+bit of the rounded determinant equals the sign of the exact value, so
+either can decide back-facing. A zero-area triangle
 is never drawn, whatever the mode.
 
 Bounding box
@@ -174,7 +176,8 @@ is set. Otherwise each vertex is projected as follows.
    6 fraction bits. The seed is ``T[i] = floor(131072 / (129 + 2*i) + 1/2)``
    (1016 at i = 0, 514 at i = 63). Then ``P = M*T``, ``D = (2^24 - P) >> 10``
    (an arithmetic shift of a non-negative value), ``R = (T*D) >> 11``. R has
-   12 bits, lies in 2048 to 4095, and the reciprocal is ``r = R * 2^(-12-E)``.
+   12 bits and lies in 2047 to 4095 (2047 only for the 1024 significands whose
+   top 13 fraction bits are all ones). The reciprocal is ``r = R * 2^(-12-E)``.
 2. Projection. ``u = trunc16(x * r)`` and ``v = trunc16(u * viewport_scale_x)``,
    where trunc16 keeps the 16 most significant bits of the exact product's
    magnitude (truncation toward zero) with an unbounded exponent.
@@ -185,31 +188,37 @@ is set. Otherwise each vertex is projected as follows.
 
 The y coordinate is formed in the same way with its own scale and offset.
 Viewport scale and offset registers are flushed to zero when denormal, like
-the inputs.
+the inputs. They must hold finite values, and the box is not specified for a
+configuration that breaks this.
 
 The box is ``xmin = min(pixel index) - 2`` and ``xmax = max(pixel index) +
 2`` over the three vertices, and likewise for y. It is clamped to the
 scissor: ``xmin = max(xmin, scissor xmin)``, ``xmax = min(xmax, scissor
-xmax)``. The box is empty when xmin > xmax or ymin > ymax after the clamp.
+xmax)``. The pixel indices, the widening and the clamp are exact signed
+integers (19 bits hold every value), and the scissor bounds are unsigned. The
+box is empty when xmin > xmax or ymin > ymax after the clamp.
 
 Reciprocal error and the two-pixel margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The seed table is indexed by six fraction bits, so its relative error is at
-most about 2^-8. One Newton step squares it to 2^-16. Truncating m to 13
-fraction bits, D to 14 bits and R to 12 bits adds at most 2^-13, 2^-13 and
-2^-11, so the relative error of r is below 2^-10.3 (8.0e-4). Exhaustive
-evaluation of the 2^23 significands bounds it at the figure that
-tests/cases/reciprocal_bound.txt records. The two truncations to 16 bits add at
-most 2^-15 each, and the two fixed-point conversions 1/256 pixel each.
+most about 2^-7. One Newton step squares it to about 2^-14, and truncating m
+to 13 fraction bits, D to 14 bits and R to 12 bits adds the rest. Evaluated
+over all 2^23 significands, the relative error of r lies between -5.99e-4
+and +1.10e-4 (tests/cases/reciprocal_bound.txt records the run). The two
+truncations to 16 bits add at most 2^-15 each, so the projected position
+before the fixed-point step has a relative error of at most 6.60e-4. The two
+fixed-point conversions lose at most 1/256 pixel each.
 
 For a vertex projected at a distance s pixels from the viewport centre, the
-computed position is therefore within 8.7e-4*s + 1/128 pixel of the exact
+computed position is therefore within 6.60e-4*s + 1/128 pixel of the exact
 one. The floor of a position moved by less than 2 pixels moves by at most 2
 pixels, so the widened box contains every pixel that the exact projection
-touches while s stays below 2,290 pixels. The box is conservative for every
+touches while s stays below 3,019 pixels. The box is conservative for every
 viewport up to 4,096 by 4,096 pixels whose scissor lies inside it, since a
 vertex farther out only affects an edge that the clamp moves to the scissor.
+A randomized search against exact projection found the first failure at
+3,099 pixels, so the bound is close.
 
 Port mask
 ~~~~~~~~~
@@ -234,8 +243,18 @@ The tests apply in this order, and the first that holds decides.
 4. Zero area, culled or empty box: retired without delivery.
 5. Otherwise the result is delivered to every port in its mask.
 
-A killed result carries the tag, zero coefficients and determinant, and the
-empty box xmin = ymin = 0xFFFF, xmax = ymax = 0.
+A killed result (outcome 1 or 3) carries the tag, zero coefficients and
+determinant, the empty box xmin = ymin = 0xFFFF, xmax = ymax = 0, and flag 0
+or flag 1 alone. A retired result is never visible, and its record is not
+specified.
+
+A triangle whose rounded determinant is not zero is drawn even when its
+exact area is zero. With a repeated vertex and rounded c coefficients, p can
+carry a rounding error that leaves a determinant of about 2^-26 relative,
+and such a triangle is delivered as a sliver one or two pixels wide, or culled
+by the winding that the rounding error gives it. The workload vector set
+holds 34 such triangles. Coverage stays conservative, since the delivered
+edge functions still contain the exact degenerate triangle.
 
 Tile operation
 --------------
