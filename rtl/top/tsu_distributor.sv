@@ -5,10 +5,10 @@ module tsu_distributor
   input  logic                                reset_n,
   input  logic                                head_valid,
   input  logic [NUM_TILES-1:0]                tile_credit,
-  input  logic [NUM_PORTS-1:0][SEQ_WIDTH:0]   pointer,
+  input  logic [NUM_PORTS-1:0][SEQ_WIDTH:0]   outstanding,
   output logic                                issue,
   output logic [NUM_TILES-1:0]                grant,
-  output logic [SEQ_WIDTH:0]                  next_sequence,
+  output logic [SEQ_WIDTH-1:0]                next_sequence,
   output logic                                none_in_flight
 );
 
@@ -18,7 +18,6 @@ module tsu_distributor
   logic [NUM_TILES-1:0]              candidates;
   logic [NUM_TILES-1:0]              pick;
   logic                              full_q;
-  logic [NUM_PORTS-1:0][SEQ_WIDTH:0] in_flight;
   logic [NUM_PORTS-1:0]              at_limit;
   logic [NUM_PORTS-1:0]              below_limit_by_one;
   logic [NUM_PORTS-1:0]              port_empty;
@@ -31,12 +30,12 @@ module tsu_distributor
   assign issue = head_valid & (credit != '0) & !full_q;
   assign grant = issue ? pick : '0;
 
-  // in flight per port: next sequence less that port's pointer, at most 32
+  // a triangle stays in flight until every port has passed it, so the port that is furthest behind
+  // sets the limit; the pointers' own advance in this cycle is left out, which only costs a cycle at 32
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_port
-    assign in_flight[k] = next_sequence - pointer[k];
-    assign at_limit[k] = (in_flight[k] == (SEQ_WIDTH + 1)'(IN_FLIGHT_MAX));
-    assign below_limit_by_one[k] = (in_flight[k] == (SEQ_WIDTH + 1)'(IN_FLIGHT_MAX - 1));
-    assign port_empty[k] = (in_flight[k] == '0);
+    assign at_limit[k] = (outstanding[k] == (SEQ_WIDTH + 1)'(IN_FLIGHT_MAX));
+    assign below_limit_by_one[k] = (outstanding[k] == (SEQ_WIDTH + 1)'(IN_FLIGHT_MAX - 1));
+    assign port_empty[k] = (outstanding[k] == '0);
   end
 
   assign none_in_flight = (port_empty == '1);
@@ -52,7 +51,7 @@ module tsu_distributor
       if (issue) begin
         priority_mask <= ~(pick | (pick - NUM_TILES'(1)));
       end
-      next_sequence <= next_sequence + (SEQ_WIDTH + 1)'(issue);
+      next_sequence <= next_sequence + SEQ_WIDTH'(issue);
       full_q <= (at_limit != '0) | (issue & (below_limit_by_one != '0));
     end
   end
@@ -60,9 +59,7 @@ module tsu_distributor
   always_ff @(posedge gclk) begin
     if (reset_n) begin
       assert ((tile_credit & credit) == '0);
-      for (int k = 0; k < NUM_PORTS; k++) begin
-        assert (in_flight[k] <= (SEQ_WIDTH + 1)'(IN_FLIGHT_MAX));
-      end
+      assert (!(issue & (at_limit != '0)));
     end
   end
 

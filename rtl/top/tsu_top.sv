@@ -62,9 +62,9 @@ module tsu_top
   logic                              input_idle;
   logic                              issue;
   logic [NUM_TILES-1:0]              grant;
-  logic [SEQ_WIDTH:0]                next_sequence;
+  logic [SEQ_WIDTH-1:0]              next_sequence;
   logic                              none_in_flight;
-  logic [NUM_PORTS-1:0][SEQ_WIDTH:0] pointer;
+  logic [NUM_PORTS-1:0][SEQ_WIDTH:0] outstanding;
   logic [NUM_TILES-1:0]              tile_credit;
 
   tsu_input_stage u_input_stage (
@@ -87,7 +87,7 @@ module tsu_top
     .reset_n       (reset_n),
     .head_valid    (head_valid),
     .tile_credit   (tile_credit),
-    .pointer       (pointer),
+    .outstanding   (outstanding),
     .issue         (issue),
     .grant         (grant),
     .next_sequence (next_sequence),
@@ -105,7 +105,7 @@ module tsu_top
     .reset_n        (reset_n),
     .issue          (issue),
     .grant          (grant),
-    .sequence_number(next_sequence[SEQ_WIDTH-1:0]),
+    .sequence_number(next_sequence),
     .triangle       (head_data),
     .vtx_data       (vtx_data),
     .vtx_seq        (vtx_seq),
@@ -133,7 +133,7 @@ module tsu_top
     .port_room    (port_room),
     .select       (select),
     .res_pop      (res_pop),
-    .pointer      (pointer)
+    .outstanding  (outstanding)
   );
 
   tsu_crossbar u_crossbar (
