@@ -89,6 +89,7 @@ module tsu_tile (
   logic [2:0][31:0] current_x;
   logic [2:0][31:0] current_y;
   logic [2:0][31:0] current_w;
+  logic [2:0][9:0]  current_seed;
   logic [15:0]      current_tag;
   logic [4:0]       current_seq;
   logic             current_killed;
@@ -109,6 +110,7 @@ module tsu_tile (
     .current_x       (current_x),
     .current_y       (current_y),
     .current_w       (current_w),
+    .current_seed    (current_seed),
     .current_tag     (current_tag),
     .current_seq     (current_seq),
     .current_killed  (current_killed),
@@ -119,6 +121,7 @@ module tsu_tile (
   // schedule and fused unit
   logic [3:0]  slot;
   logic        current_valid;
+  logic        summary_load;
   logic        fma_in_valid;
   logic [31:0] fma_in_a;
   logic [31:0] fma_in_b;
@@ -166,6 +169,7 @@ module tsu_tile (
     .start                 (start),
     .slot                  (slot),
     .current_valid         (current_valid),
+    .summary_load          (summary_load),
     .tile_credit           (tile_credit),
     .fma_in_valid          (fma_in_valid),
     .fma_in_a              (fma_in_a),
@@ -232,17 +236,18 @@ module tsu_tile (
   logic [15:0] ymax;
   logic        empty;
   logic [3:0]  port_mask;
-  logic        box_done;
 
   tsu_tile_box u_box (
     .gclk         (gclk),
     .scan_en      (scan_en),
+    .reset_n      (main_reset_n),
     .advance      (advance),
     .slot         (slot),
     .current_valid(current_valid),
     .current_x    (current_x),
     .current_y    (current_y),
     .current_w    (current_w),
+    .current_seed (current_seed),
     .current_guard(current_guard),
     .scale_x      (active_word[REG_SCALE_X[2:0]]),
     .scale_y      (active_word[REG_SCALE_Y[2:0]]),
@@ -257,8 +262,7 @@ module tsu_tile (
     .xmax         (xmax),
     .ymax         (ymax),
     .empty        (empty),
-    .port_mask    (port_mask),
-    .done         (box_done)
+    .port_mask    (port_mask)
   );
 
   // record, outcome and result registers
@@ -267,7 +271,7 @@ module tsu_tile (
     .scan_en               (scan_en),
     .reset_n               (main_reset_n),
     .advance               (advance),
-    .summary_load          (box_done),
+    .summary_load          (summary_load),
     .current_tag           (current_tag),
     .current_seq           (current_seq),
     .current_killed        (current_killed),

@@ -1,12 +1,14 @@
 module tsu_tile_box (
   input  logic             gclk,
   input  logic             scan_en,
+  input  logic             reset_n,
   input  logic             advance,
   input  logic [3:0]       slot,
   input  logic             current_valid,
   input  logic [2:0][31:0] current_x,
   input  logic [2:0][31:0] current_y,
   input  logic [2:0][31:0] current_w,
+  input  logic [2:0][9:0]  current_seed,
   input  logic             current_guard,
   input  logic [31:0]      scale_x,
   input  logic [31:0]      scale_y,
@@ -21,182 +23,233 @@ module tsu_tile_box (
   output logic [15:0]      xmax,
   output logic [15:0]      ymax,
   output logic             empty,
-  output logic [3:0]       port_mask,
-  output logic             done
+  output logic [3:0]       port_mask
 );
 
-  // One reciprocal and one pipeline of two multipliers serve the three vertices. Reciprocals start in
-  // slots 0 to 2, the six coordinates enter in slots 2 to 7, and the box and mask are ready after slot 14.
+  // One reciprocal and one projection pipeline serve the three vertices. The reciprocals run in slots
+  // 0 to 9 and the six coordinates enter in slots 5 to 10, x before y. From there on each stage follows
+  // the valid bit of the one before, so the last stages of a triangle can overlap the next one's
+  // window. The box and its port mask are written in slots 18 and 19.
   logic running;
-  logic reciprocal_load;
-  logic reciprocal_store;
+  logic pick_load;
+  logic reciprocal_run;
   logic select_load;
-  logic multiply_load;
-  logic scale_load;
-  logic fix_load;
-  logic sum_load;
-  logic extent_load;
-  logic clamp_load;
-  logic mask_load;
 
   assign running = advance & current_valid;
-  assign reciprocal_load = running & (slot <= 4'd2);
-  assign reciprocal_store = running & (slot >= 4'd1) & (slot <= 4'd3);
-  assign select_load = running & (slot >= 4'd2) & (slot <= 4'd7);
-  assign multiply_load = running & (slot >= 4'd3) & (slot <= 4'd8);
-  assign scale_load = running & (slot >= 4'd4) & (slot <= 4'd9);
-  assign fix_load = running & (slot >= 4'd5) & (slot <= 4'd10);
-  assign sum_load = running & (slot >= 4'd6) & (slot <= 4'd11);
-  assign extent_load = running & (slot >= 4'd7) & (slot <= 4'd12);
-  assign clamp_load = running & (slot == 4'd13);
-  assign mask_load = running & (slot == 4'd14);
-  assign done = mask_load;
+  assign pick_load = running & (slot <= 4'd5);
+  assign reciprocal_run = running & (slot >= 4'd1) & (slot <= 4'd9);
+  assign select_load = running & (slot >= 4'd5) & (slot <= 4'd10);
 
-  logic [9:0] stage_clock;
-  logic       sum_y;
+  // reciprocal of w, each vertex for two slots
+  logic [1:0]  pick_vertex;
+  logic        pick_clock;
+  logic [12:0] pick_fraction;
+  logic [9:0]  pick_seed;
+  logic [7:0]  pick_exponent;
 
-  tsu_clock_gate u_reciprocal_gate (
+  assign pick_vertex = slot[2] ? 2'd2 : (slot[1] ? 2'd1 : 2'd0);
+
+  tsu_clock_gate u_pick_gate (
     .clock      (gclk),
-    .enable     (reciprocal_store),
+    .enable     (pick_load),
     .scan_en    (scan_en),
-    .gated_clock(stage_clock[0])
+    .gated_clock(pick_clock)
   );
+
+  always_ff @(posedge pick_clock) begin
+    pick_fraction <= current_w[pick_vertex][22:10];
+    pick_seed <= current_seed[pick_vertex];
+    pick_exponent <= current_w[pick_vertex][30:23];
+  end
+
+  logic [11:0] reciprocal;
+  logic [7:0]  reciprocal_exponent;
+
+  tsu_tile_recip u_recip (
+    .gclk      (gclk),
+    .scan_en   (scan_en),
+    .run       (reciprocal_run),
+    .w_fraction(pick_fraction),
+    .w_seed    (pick_seed),
+    .w_exponent(pick_exponent),
+    .reciprocal(reciprocal),
+    .exponent  (reciprocal_exponent)
+  );
+
+  // stage valid bits
+  logic sum_y;
+  logic sum_first;
+  logic sum_last;
+  logic select_valid;
+  logic multiply_r_valid;
+  logic project_valid;
+  logic multiply_s_valid;
+  logic scale_valid;
+  logic fix_valid;
+  logic sum_valid;
+  logic extent_done;
+  logic clamp_done;
+
+  always_ff @(posedge gclk) begin
+    if (!reset_n) begin
+      select_valid <= 1'b0;
+      multiply_r_valid <= 1'b0;
+      project_valid <= 1'b0;
+      multiply_s_valid <= 1'b0;
+      scale_valid <= 1'b0;
+      fix_valid <= 1'b0;
+      sum_valid <= 1'b0;
+      extent_done <= 1'b0;
+      clamp_done <= 1'b0;
+    end else if (advance) begin
+      select_valid <= select_load;
+      multiply_r_valid <= select_valid;
+      project_valid <= multiply_r_valid;
+      multiply_s_valid <= project_valid;
+      scale_valid <= multiply_s_valid;
+      fix_valid <= scale_valid;
+      sum_valid <= fix_valid;
+      extent_done <= sum_valid & sum_last;
+      clamp_done <= extent_done;
+    end
+  end
+
+  logic [10:0] stage_clock;
 
   tsu_clock_gate u_select_gate (
     .clock      (gclk),
     .enable     (select_load),
     .scan_en    (scan_en),
+    .gated_clock(stage_clock[0])
+  );
+
+  tsu_clock_gate u_multiply_r_gate (
+    .clock      (gclk),
+    .enable     (advance & select_valid),
+    .scan_en    (scan_en),
     .gated_clock(stage_clock[1])
   );
 
-  tsu_clock_gate u_multiply_gate (
+  tsu_clock_gate u_project_gate (
     .clock      (gclk),
-    .enable     (multiply_load),
+    .enable     (advance & multiply_r_valid),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[2])
   );
 
-  tsu_clock_gate u_scale_gate (
+  tsu_clock_gate u_multiply_s_gate (
     .clock      (gclk),
-    .enable     (scale_load),
+    .enable     (advance & project_valid),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[3])
   );
 
-  tsu_clock_gate u_fix_gate (
+  tsu_clock_gate u_scale_gate (
     .clock      (gclk),
-    .enable     (fix_load),
+    .enable     (advance & multiply_s_valid),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[4])
   );
 
-  tsu_clock_gate u_sum_gate (
+  tsu_clock_gate u_fix_gate (
     .clock      (gclk),
-    .enable     (sum_load),
+    .enable     (advance & scale_valid),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[5])
   );
 
-  tsu_clock_gate u_extent_x_gate (
+  tsu_clock_gate u_sum_gate (
     .clock      (gclk),
-    .enable     (extent_load & ~sum_y),
+    .enable     (advance & fix_valid),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[6])
   );
 
-  tsu_clock_gate u_extent_y_gate (
+  tsu_clock_gate u_extent_x_gate (
     .clock      (gclk),
-    .enable     (extent_load & sum_y),
+    .enable     (advance & sum_valid & ~sum_y),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[7])
   );
 
-  tsu_clock_gate u_clamp_gate (
+  tsu_clock_gate u_extent_y_gate (
     .clock      (gclk),
-    .enable     (clamp_load),
+    .enable     (advance & sum_valid & sum_y),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[8])
   );
 
-  tsu_clock_gate u_mask_gate (
+  tsu_clock_gate u_clamp_gate (
     .clock      (gclk),
-    .enable     (mask_load),
+    .enable     (advance & extent_done),
     .scan_en    (scan_en),
     .gated_clock(stage_clock[9])
   );
 
-  // vertex of each step
-  logic [1:0] reciprocal_vertex;
-  logic [1:0] store_vertex;
-  logic [1:0] select_vertex;
-
-  always_comb begin
-    case (slot)
-      4'd0: reciprocal_vertex = 2'd0;
-      4'd1: reciprocal_vertex = 2'd1;
-      default: reciprocal_vertex = 2'd2;
-    endcase
-  end
-
-  always_comb begin
-    case (slot)
-      4'd1: store_vertex = 2'd0;
-      4'd2: store_vertex = 2'd1;
-      default: store_vertex = 2'd2;
-    endcase
-  end
-
-  always_comb begin
-    case (slot)
-      4'd2, 4'd3: select_vertex = 2'd0;
-      4'd4, 4'd5: select_vertex = 2'd1;
-      default: select_vertex = 2'd2;
-    endcase
-  end
-
-  // reciprocal of w, one vertex per slot
-  logic [11:0]      reciprocal;
-  logic [7:0]       reciprocal_exponent;
-  logic [2:0][11:0] vertex_reciprocal;
-  logic [2:0][7:0]  vertex_exponent;
-
-  tsu_tile_recip u_recip (
-    .gclk      (gclk),
-    .scan_en   (scan_en),
-    .load      (reciprocal_load),
-    .w_exponent(current_w[reciprocal_vertex][30:23]),
-    .w_fraction(current_w[reciprocal_vertex][22:10]),
-    .reciprocal(reciprocal),
-    .exponent  (reciprocal_exponent)
+  tsu_clock_gate u_mask_gate (
+    .clock      (gclk),
+    .enable     (advance & clamp_done),
+    .scan_en    (scan_en),
+    .gated_clock(stage_clock[10])
   );
 
-  always_ff @(posedge stage_clock[0]) begin
-    vertex_reciprocal[store_vertex] <= reciprocal;
-    vertex_exponent[store_vertex] <= reciprocal_exponent;
-  end
-
-  // coordinate select, x then y of each vertex
+  // coordinate select
+  logic [1:0]  select_vertex;
   logic [31:0] select_value;
   logic [11:0] select_reciprocal;
   logic [7:0]  select_exponent;
   logic        select_y;
   logic        select_first;
+  logic        select_last;
+  logic        guard;
+
+  always_comb begin
+    case (slot)
+      4'd5, 4'd6: select_vertex = 2'd0;
+      4'd7, 4'd8: select_vertex = 2'd1;
+      default: select_vertex = 2'd2;
+    endcase
+  end
+
+  always_ff @(posedge stage_clock[0]) begin
+    select_value <= slot[0] ? current_x[select_vertex] : current_y[select_vertex];
+    select_reciprocal <= reciprocal;
+    select_exponent <= reciprocal_exponent;
+    select_y <= ~slot[0];
+    select_first <= select_vertex == 2'd0;
+    select_last <= slot == 4'd10;
+    if (slot == 4'd5) begin
+      guard <= current_guard;
+    end
+  end
+
+  // t * r in two halves of r
+  logic [29:0]       product_r_low;
+  logic [29:0]       product_r_high;
+  logic signed [9:0] product_r_exponent;
+  logic              product_r_sign;
+  logic              product_r_zero;
+  logic              product_r_y;
+  logic              product_r_first;
+  logic              product_r_last;
 
   always_ff @(posedge stage_clock[1]) begin
-    select_value <= slot[0] ? current_y[select_vertex] : current_x[select_vertex];
-    select_reciprocal <= vertex_reciprocal[select_vertex];
-    select_exponent <= vertex_exponent[select_vertex];
-    select_y <= slot[0];
-    select_first <= select_vertex == 2'd0;
+    product_r_low <= {6'd0, 1'b1, select_value[22:0]} * {24'd0, select_reciprocal[5:0]};
+    product_r_high <= {6'd0, 1'b1, select_value[22:0]} * {24'd0, select_reciprocal[11:6]};
+    product_r_exponent <= $signed({2'd0, select_value[30:23]}) - $signed({2'd0, select_exponent});
+    product_r_sign <= select_value[31];
+    product_r_zero <= select_value[30:23] == 8'd0;
+    product_r_y <= select_y;
+    product_r_first <= select_first;
+    product_r_last <= select_last;
   end
 
   // u = trunc16(t * r), from bits 35 to 18 of the product
-  logic [17:0]       product_r;
-  logic [15:0]       product_r_top;
-  logic [1:0]        product_r_drop;
-  logic signed [9:0] product_r_exponent;
+  logic [17:0] product_r;
+  logic [15:0] product_r_top;
+  logic [1:0]  product_r_drop;
 
-  assign product_r = 18'(({12'd0, 1'b1, select_value[22:0]} * {24'd0, select_reciprocal}) >> 18);
+  assign product_r = 18'(((({6'd0, product_r_high} << 6) + {6'd0, product_r_low})) >> 18);
 
   // r can be 2047, one below the range that the table is built for, so the product has three
   // possible leading positions
@@ -213,57 +266,76 @@ module tsu_tile_box (
     end
   end
 
-  assign product_r_exponent = $signed({2'd0, select_value[30:23]}) - $signed({2'd0, select_exponent}) - $signed({8'd0, product_r_drop});
-
   logic [15:0]       projected;
   logic signed [9:0] projected_exponent;
   logic              projected_sign;
   logic              projected_zero;
   logic              projected_y;
   logic              projected_first;
+  logic              projected_last;
+  logic [31:0]       scale;
 
   always_ff @(posedge stage_clock[2]) begin
     projected <= product_r_top;
-    projected_exponent <= product_r_exponent;
-    projected_sign <= select_value[31];
-    projected_zero <= select_value[30:23] == 8'd0;
-    projected_y <= select_y;
-    projected_first <= select_first;
+    projected_exponent <= product_r_exponent - $signed({8'd0, product_r_drop});
+    projected_sign <= product_r_sign;
+    projected_zero <= product_r_zero;
+    projected_y <= product_r_y;
+    projected_first <= product_r_first;
+    projected_last <= product_r_last;
+    scale <= product_r_y ? scale_y : scale_x;
   end
 
-  // v = trunc16(u * scale), then the shift that fix applies
-  logic [31:0]       scale;
-  logic [16:0]       product_s;
-  logic [15:0]       product_s_top;
-  logic signed [9:0] product_s_shift;
+  // u * scale in two halves of the scale
+  logic [27:0]       product_s_low;
+  logic [27:0]       product_s_high;
+  logic signed [9:0] product_s_exponent;
+  logic              product_s_sign;
+  logic              product_s_zero;
+  logic              product_s_y;
+  logic              product_s_first;
+  logic              product_s_last;
 
-  // bits 39 to 23 of the product
-  assign scale = projected_y ? scale_y : scale_x;
-  assign product_s = 17'(({24'd0, projected} * {16'd0, 1'b1, scale[22:0]}) >> 23);
-  assign product_s_top = product_s[16] ? product_s[16:1] : product_s[15:0];
-  assign product_s_shift = projected_exponent + $signed({2'd0, scale[30:23]}) - 10'sd134 + $signed({9'd0, product_s[16]});
+  always_ff @(posedge stage_clock[3]) begin
+    product_s_low <= {12'd0, projected} * {16'd0, scale[11:0]};
+    product_s_high <= {12'd0, projected} * {16'd0, 1'b1, scale[22:12]};
+    product_s_exponent <= projected_exponent + $signed({2'd0, scale[30:23]}) - 10'sd134;
+    product_s_sign <= projected_sign ^ scale[31];
+    product_s_zero <= projected_zero | (scale[30:23] == 8'd0);
+    product_s_y <= projected_y;
+    product_s_first <= projected_first;
+    product_s_last <= projected_last;
+  end
 
-  logic [15:0]       scaled;
-  logic signed [9:0] scaled_shift;
+  // v = trunc16(u * scale), from bits 39 to 23 of the product
+  logic [16:0]       scaled;
+  logic signed [9:0] scaled_shift_base;
   logic              scaled_sign;
   logic              scaled_zero;
   logic              scaled_y;
   logic              scaled_first;
+  logic              scaled_last;
 
-  always_ff @(posedge stage_clock[3]) begin
-    scaled <= product_s_top;
-    scaled_shift <= product_s_shift;
-    scaled_sign <= projected_sign ^ scale[31];
-    scaled_zero <= projected_zero | (scale[30:23] == 8'd0);
-    scaled_y <= projected_y;
-    scaled_first <= projected_first;
+  always_ff @(posedge stage_clock[4]) begin
+    scaled <= 17'(((({12'd0, product_s_high} << 12) + {12'd0, product_s_low})) >> 23);
+    scaled_shift_base <= product_s_exponent;
+    scaled_sign <= product_s_sign;
+    scaled_zero <= product_s_zero;
+    scaled_y <= product_s_y;
+    scaled_first <= product_s_first;
+    scaled_last <= product_s_last;
   end
 
   // fix: floor(|t| * 256), at most 2^25 - 1
-  logic [24:0] fix_scaled;
-  logic [31:0] offset;
-  logic [7:0]  offset_exponent;
-  logic [24:0] fix_offset;
+  logic [15:0]       scaled_top;
+  logic signed [9:0] scaled_shift;
+  logic [24:0]       fix_scaled;
+  logic [31:0]       offset;
+  logic [7:0]        offset_exponent;
+  logic [24:0]       fix_offset;
+
+  assign scaled_top = scaled[16] ? scaled[16:1] : scaled[15:0];
+  assign scaled_shift = scaled_shift_base + $signed({9'd0, scaled[16]});
 
   always_comb begin
     if (scaled_zero | (scaled_shift <= -10'sd16)) begin
@@ -271,7 +343,7 @@ module tsu_tile_box (
     end else if (scaled_shift >= 10'sd10) begin
       fix_scaled = 25'h1ffffff;
     end else begin
-      fix_scaled = 25'(({25'd0, scaled} << 5'(scaled_shift + 10'sd16)) >> 16);
+      fix_scaled = 25'(({25'd0, scaled_top} << 5'(scaled_shift + 10'sd16)) >> 16);
     end
   end
 
@@ -294,14 +366,16 @@ module tsu_tile_box (
   logic        fixed_offset_sign;
   logic        fixed_y;
   logic        fixed_first;
+  logic        fixed_last;
 
-  always_ff @(posedge stage_clock[4]) begin
+  always_ff @(posedge stage_clock[5]) begin
     fixed_scaled <= fix_scaled;
     fixed_scaled_sign <= scaled_sign;
     fixed_offset <= fix_offset;
     fixed_offset_sign <= offset[31];
     fixed_y <= scaled_y;
     fixed_first <= scaled_first;
+    fixed_last <= scaled_last;
   end
 
   // screen position in 1/256 pixel, pixel index by floor
@@ -314,12 +388,12 @@ module tsu_tile_box (
   assign position_pixel = 19'((position_scaled + position_offset) >>> 8);
 
   logic signed [18:0] pixel;
-  logic               sum_first;
 
-  always_ff @(posedge stage_clock[5]) begin
+  always_ff @(posedge stage_clock[6]) begin
     pixel <= position_pixel;
     sum_y <= fixed_y;
     sum_first <= fixed_first;
+    sum_last <= fixed_last;
   end
 
   // extent over the three vertices
@@ -328,7 +402,7 @@ module tsu_tile_box (
   logic signed [18:0] low_y;
   logic signed [18:0] high_y;
 
-  always_ff @(posedge stage_clock[6]) begin
+  always_ff @(posedge stage_clock[7]) begin
     if (sum_first | (pixel < low_x)) begin
       low_x <= pixel;
     end
@@ -337,7 +411,7 @@ module tsu_tile_box (
     end
   end
 
-  always_ff @(posedge stage_clock[7]) begin
+  always_ff @(posedge stage_clock[8]) begin
     if (sum_first | (pixel < low_y)) begin
       low_y <= pixel;
     end
@@ -370,7 +444,7 @@ module tsu_tile_box (
   assign scissor_ymax = $signed({4'd0, scissor_y[31:16]});
 
   always_comb begin
-    if (current_guard) begin
+    if (guard) begin
       clamp_xmin = scissor_xmin;
       clamp_ymin = scissor_ymin;
       clamp_xmax = scissor_xmax;
@@ -383,7 +457,7 @@ module tsu_tile_box (
     end
   end
 
-  always_ff @(posedge stage_clock[8]) begin
+  always_ff @(posedge stage_clock[9]) begin
     xmin <= clamp_xmin[15:0];
     ymin <= clamp_ymin[15:0];
     xmax <= clamp_xmax[15:0];
@@ -404,7 +478,7 @@ module tsu_tile_box (
     .mask     (mask)
   );
 
-  always_ff @(posedge stage_clock[9]) begin
+  always_ff @(posedge stage_clock[10]) begin
     port_mask <= mask;
   end
 

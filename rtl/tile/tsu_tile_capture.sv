@@ -12,6 +12,7 @@ module tsu_tile_capture (
   output logic [2:0][31:0]   current_x,
   output logic [2:0][31:0]   current_y,
   output logic [2:0][31:0]   current_w,
+  output logic [2:0][9:0]    current_seed,
   output logic [15:0]        current_tag,
   output logic [4:0]         current_seq,
   output logic               current_killed,
@@ -169,6 +170,16 @@ module tsu_tile_capture (
 
   assign rejected = |(clip_code[0] & clip_code[1] & clip_code[2]);
 
+  // reciprocal seeds of w, ahead of the box unit
+  logic [2:0][9:0] seed;
+
+  for (genvar g = 0; g < 3; g++) begin : g_seed
+    tsu_tile_seed u_seed (
+      .index(held_w[g][22:17]),
+      .seed (seed[g])
+    );
+  end
+
   // current register
   // the fused unit and the box unit read a zero exponent as zero, so x, y and w move unflushed
   tsu_clock_gate u_current_gate (
@@ -183,6 +194,7 @@ module tsu_tile_capture (
       current_x[i] <= held_x[i];
       current_y[i] <= held_y[i];
       current_w[i] <= held_w[i];
+      current_seed[i] <= seed[i];
     end
     current_tag <= holding_data[399:384];
     current_seq <= holding_seq;

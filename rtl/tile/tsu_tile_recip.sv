@@ -1,54 +1,62 @@
 module tsu_tile_recip (
   input  logic        gclk,
   input  logic        scan_en,
-  input  logic        load,
-  input  logic [7:0]  w_exponent,
+  input  logic        run,
   input  logic [12:0] w_fraction,
+  input  logic [9:0]  w_seed,
+  input  logic [7:0]  w_exponent,
   output logic [11:0] reciprocal,
   output logic [7:0]  exponent
 );
 
-  // seed T[i] = floor(131072 / (129 + 2i) + 1/2), 1016 at i = 0 and 514 at i = 63
-  function automatic logic [63:0][9:0] seed_table();
-    logic [63:0][9:0] table_values;
-    for (int i = 0; i < 64; i++) begin
-      table_values[i] = 10'((2 * 131072 + 129 + 2 * i) / (2 * (129 + 2 * i)));
-    end
-    return table_values;
-  endfunction
+  // Four stages; each multiplier is split into two halves of the seed or of D, added in the next stage.
+  logic run_clock;
 
-  localparam logic [63:0][9:0] SEED = seed_table();
-
-  // seed and first product, from the top 13 fraction bits of w
-  logic [13:0] significand;
-  logic [9:0]  seed_next;
-  logic [23:0] product_next;
-
-  assign significand = {1'b1, w_fraction};
-  assign seed_next = SEED[w_fraction[12:7]];
-  assign product_next = {10'd0, significand} * {14'd0, seed_next};
-
-  logic        stage_clock;
-  logic [9:0]  seed;
-  logic [23:0] product;
-
-  tsu_clock_gate u_stage_gate (
+  tsu_clock_gate u_run_gate (
     .clock      (gclk),
-    .enable     (load),
+    .enable     (run),
     .scan_en    (scan_en),
-    .gated_clock(stage_clock)
+    .gated_clock(run_clock)
   );
 
-  always_ff @(posedge stage_clock) begin
-    seed <= seed_next;
-    product <= product_next;
-    exponent <= w_exponent;
+  // P = M * T, M being 1 and the top 13 fraction bits of w
+  logic [18:0] product_low;
+  logic [18:0] product_high;
+  logic [9:0]  product_seed;
+  logic [7:0]  product_exponent;
+
+  always_ff @(posedge run_clock) begin
+    product_low <= {5'd0, 1'b1, w_fraction} * {14'd0, w_seed[4:0]};
+    product_high <= {5'd0, 1'b1, w_fraction} * {14'd0, w_seed[9:5]};
+    product_seed <= w_seed;
+    product_exponent <= w_exponent;
   end
 
-  // newton step
+  // D = (2^24 - P) >> 10
   logic [13:0] difference;
+  logic [9:0]  difference_seed;
+  logic [7:0]  difference_exponent;
 
-  assign difference = 14'((25'h1000000 - {1'b0, product}) >> 10);
-  assign reciprocal = 12'(({14'd0, seed} * {10'd0, difference}) >> 11);
+  always_ff @(posedge run_clock) begin
+    difference <= 14'((25'h1000000 - (({6'd0, product_high} << 5) + {6'd0, product_low})) >> 10);
+    difference_seed <= product_seed;
+    difference_exponent <= product_exponent;
+  end
+
+  // R = (T * D) >> 11
+  logic [16:0] reciprocal_low;
+  logic [16:0] reciprocal_high;
+  logic [7:0]  reciprocal_exponent;
+
+  always_ff @(posedge run_clock) begin
+    reciprocal_low <= {7'd0, difference_seed} * {10'd0, difference[6:0]};
+    reciprocal_high <= {7'd0, difference_seed} * {10'd0, difference[13:7]};
+    reciprocal_exponent <= difference_exponent;
+  end
+
+  always_ff @(posedge run_clock) begin
+    reciprocal <= 12'(((({7'd0, reciprocal_high} << 7) + {7'd0, reciprocal_low})) >> 11);
+    exponent <= reciprocal_exponent;
+  end
 
 endmodule

@@ -44,7 +44,7 @@ module tsu_tile_result (
   input  logic          res_pop
 );
 
-  // triangle summary, held from slot 14 until the record
+  // triangle summary, held from slot 15 until the record
   logic        summary_clock;
   logic [15:0] summary_tag;
   logic [4:0]  summary_seq;
@@ -112,35 +112,53 @@ module tsu_tile_result (
   // occupancy and stall
   // The stall flop is decided a cycle ahead from the next occupancy, so that it can drive the whole
   // pipeline's enables from a register. A pop in a stalled cycle lets the record in one cycle later.
-  logic       ready;
-  logic       stall;
-  logic       second_valid;
-  logic       write;
-  logic       pop;
-  logic [1:0] held;
-  logic [1:0] remaining;
-  logic [1:0] held_next;
-  logic       ready_next;
+  // res_pop goes straight into a flop, so the head changes one edge after the pop is sampled.
+  // res_valid is a copy of head_valid that drives only the pin.
+  logic pop;
+  logic head_valid;
+  logic ready;
+  logic stall;
+  logic second_valid;
+  logic write;
+  logic ready_next;
+  logic head_enable;
+  logic second_enable;
+  logic head_valid_next;
+  logic second_valid_next;
 
   assign advance = ~stall;
   assign write = ready & ~stall;
-  assign pop = res_pop & res_valid;
-  assign held = {1'b0, res_valid} + {1'b0, second_valid};
-  assign remaining = held - {1'b0, pop};
-  assign held_next = remaining + {1'b0, write};
   assign ready_next = stall ? ready : record_early;
+
+  always_comb begin
+    if (pop) begin
+      head_enable = write | second_valid;
+      second_enable = write & second_valid;
+      head_valid_next = write | second_valid;
+      second_valid_next = write & second_valid;
+    end else begin
+      head_enable = write & ~head_valid;
+      second_enable = write & head_valid & ~second_valid;
+      head_valid_next = write | head_valid;
+      second_valid_next = second_valid | (write & head_valid);
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin
+      pop <= 1'b0;
       ready <= 1'b0;
       stall <= 1'b0;
+      head_valid <= 1'b0;
       res_valid <= 1'b0;
       second_valid <= 1'b0;
     end else begin
+      pop <= res_pop;
       ready <= ready_next;
-      stall <= ready_next & (held_next == 2'd2);
-      res_valid <= held_next != 2'd0;
-      second_valid <= held_next == 2'd2;
+      stall <= ready_next & second_valid_next;
+      head_valid <= head_valid_next;
+      res_valid <= head_valid_next;
+      second_valid <= second_valid_next;
     end
   end
 
@@ -153,14 +171,14 @@ module tsu_tile_result (
 
   tsu_clock_gate u_head_gate (
     .clock      (gclk),
-    .enable     ((write & (remaining == 2'd0)) | (pop & second_valid)),
+    .enable     (head_enable),
     .scan_en    (scan_en),
     .gated_clock(head_clock)
   );
 
   tsu_clock_gate u_second_gate (
     .clock      (gclk),
-    .enable     (write & (remaining == 2'd1)),
+    .enable     (second_enable),
     .scan_en    (scan_en),
     .gated_clock(second_clock)
   );

@@ -16,6 +16,7 @@ module tsu_tile_sequencer (
   output logic             start,
   output logic [3:0]       slot,
   output logic             current_valid,
+  output logic             summary_load,
   output logic             tile_credit,
 
   // fused unit
@@ -110,6 +111,9 @@ module tsu_tile_sequencer (
       previous_pending <= next_previous_pending;
     end
   end
+
+  // the current register is about to take the next triangle
+  assign summary_load = advance & current_valid & wrap;
 
   always_ff @(posedge gclk) begin
     if (!reset_n) begin

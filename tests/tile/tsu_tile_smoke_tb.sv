@@ -156,7 +156,7 @@ module tsu_tile_smoke_tb;
     cycle <= cycle + 1;
     vtx_load <= 1'b0;
 
-    if (tile_credit) begin
+    if (rst_n && tile_credit) begin
       credit_delay <= LOOP_LATENCY - 4;
     end else if (credit_delay > 0) begin
       credit_delay <= credit_delay - 1;
@@ -177,6 +177,20 @@ module tsu_tile_smoke_tb;
 
   // result side: pops after a short delay, or not at all while held
   bit hold_pops = 1'b0;
+  bit random_holds = 1'b0;
+  int hold_percent = 0;
+
+  initial begin
+    if ($value$plusargs("hold=%d", hold_percent)) begin
+      random_holds = 1'b1;
+    end
+  end
+
+  always @(posedge gclk) begin
+    if (random_holds && cycle % 8 == 0) begin
+      hold_pops <= ($urandom % 100) < hold_percent;
+    end
+  end
   int popped = 0;
   int pop_wait = 0;
 
@@ -186,7 +200,7 @@ module tsu_tile_smoke_tb;
 
   always @(posedge gclk) begin
     res_pop <= 1'b0;
-    if (res_valid && !res_pop && !hold_pops) begin
+    if (rst_n && res_valid && !res_pop && !hold_pops) begin
       if (pop_wait < 2) begin
         pop_wait <= pop_wait + 1;
       end else begin
@@ -219,13 +233,13 @@ module tsu_tile_smoke_tb;
   int credits = 0;
 
   always @(posedge gclk) begin
-    if (res_valid && valid_rise < 0) begin
+    if (rst_n && res_valid && valid_rise < 0) begin
       valid_rise <= cycle - 1;
     end
     if (dut.u_result.stall) begin
       stalled <= stalled + 1;
     end
-    if (tile_credit) begin
+    if (rst_n && tile_credit) begin
       credits <= credits + 1;
     end
   end
@@ -276,7 +290,7 @@ module tsu_tile_smoke_tb;
 
     // back to back, with the pops held long enough to stall the pipeline
     @(negedge gclk);
-    hold_pops = 1'b1;
+    hold_pops = !from_file;
     issuing = 1'b1;
     repeat (from_file ? 0 : 120) @(negedge gclk);
     hold_pops = 1'b0;
@@ -288,7 +302,7 @@ module tsu_tile_smoke_tb;
       $display("BENCH FAIL the held pops never stalled the pipeline");
       failures++;
     end
-    if (from_file) begin
+    if (from_file && !random_holds) begin
       for (int i = 3; i < triangles; i++) begin
         if (load_cycle[i] - load_cycle[i - 1] != 16) begin
           $display("BENCH FAIL triangle %0d loaded %0d cycles after the one before", i, load_cycle[i] - load_cycle[i - 1]);
@@ -313,7 +327,7 @@ module tsu_tile_smoke_tb;
   end
 
   initial begin
-    #(from_file ? 20 * triangles + 1000 : 5000);
+    #(from_file ? 100 * triangles + 1000 : 5000);
     $display("BENCH FAIL watchdog");
     $finish;
   end
