@@ -26,9 +26,9 @@ module tsu_tile_box (
   output logic [3:0]       port_mask
 );
 
-  // One reciprocal and one projection pipeline serve the three vertices. The reciprocals run in slots
+  // one reciprocal and one projection pipeline serve the three vertices. The reciprocals run in slots
   // 0 to 9 and the six coordinates enter in slots 5 to 10, x before y. From there on each stage follows
-  // the valid bit of the one before, so the last stages of a triangle can overlap the next one's
+  // the valid bit of the one before, so the last stages of a triangle overlap the next triangle's
   // window. The box and its port mask are written in slots 18 and 19.
   logic running;
   logic pick_load;

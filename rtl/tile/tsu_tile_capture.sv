@@ -82,7 +82,7 @@ module tsu_tile_capture (
   assign killed = |vertex_killed;
   assign guard = |vertex_guard;
 
-  // clip codes on flushed magnitudes; a denormal compares as a zero of its sign
+  // clip codes on flushed magnitudes, where a denormal compares as a zero of its sign
   logic [2:0][5:0] clip_code;
 
   always_comb begin

@@ -9,7 +9,7 @@ module tsu_tile_recip (
   output logic [7:0]  exponent
 );
 
-  // Four stages; each multiplier is split into two halves of the seed or of D, added in the next stage.
+  // each multiplier is split into two halves of T or of D, which the next stage adds
   logic run_clock;
 
   tsu_clock_gate u_run_gate (

@@ -110,9 +110,9 @@ module tsu_tile_result (
   end
 
   // occupancy and stall
-  // The stall flop is decided a cycle ahead from the next occupancy, so that it can drive the whole
+  // the stall flop is decided a cycle ahead from the next occupancy, so that it can drive the whole
   // pipeline's enables from a register. A pop in a stalled cycle lets the record in one cycle later.
-  // res_pop goes straight into a flop, so the head changes one edge after the pop is sampled.
+  // res_pop goes straight into a flop, so the head changes one edge after the pop is sampled, and
   // res_valid is a copy of head_valid that drives only the pin.
   logic pop;
   logic head_valid;
@@ -162,7 +162,7 @@ module tsu_tile_result (
     end
   end
 
-  // two result registers; the head refills from the second when it holds one
+  // two result registers, the head refilled from the second when that one is full
   logic         head_clock;
   logic         second_clock;
   logic [407:0] second_data;

@@ -78,7 +78,8 @@ module tsu_tile_ring_node (
     staging_cull_mode <= ring_in_data[1:0];
   end
 
-  // read data; broadcast reads pass unchanged and the top node returns zero for them
+  // read data
+  // broadcast reads pass unchanged, and the top node returns zero for them
   logic [31:0] read_data;
 
   always_comb begin
@@ -115,8 +116,8 @@ module tsu_tile_ring_node (
   end
 
   // active registers
-  // Staging holds still for the whole commit, so each active flop takes its staging flop directly,
-  // with no logic between, and the crossing is timed as a bounded path between the two.
+  // staging holds still for the whole commit, so each active flop takes its staging flop directly,
+  // with no logic between, and the crossing is timed as a bounded path between the two
   logic active_clock;
 
   tsu_clock_gate u_active_gate (

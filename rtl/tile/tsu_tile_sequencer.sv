@@ -74,7 +74,7 @@ module tsu_tile_sequencer (
   // broadcast stages of the top
   localparam int LOOP_LATENCY = 4;
 
-  // The credit flop rises at the edge that enters CREDIT_SLOT, and the top samples vtx_load
+  // the credit flop rises at the edge that enters CREDIT_SLOT, and the top samples vtx_load
   // LOOP_LATENCY edges later. A triangle sampled by the edge that enters slot 15 still starts at
   // slot 16, so 15 - LOOP_LATENCY is the latest credit slot. One cycle of margin absorbs a
   // round-robin delay in the distributor. Each further cycle adds a cycle of waiting in the
@@ -424,7 +424,7 @@ module tsu_tile_sequencer (
     determinant_exact_zero <= fma_early_zero;
   end
 
-  // overflow of the eleven first-window operations, then of the dilations; c2 is always first
+  // overflow of the eleven first-window operations, c2 always first, then of the dilations
   logic main_overflow;
 
   always_ff @(posedge capture_clock[11]) begin
