@@ -38,6 +38,9 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 # this the estimated tree latency would come off every output budget a second time
 set_clock_latency 0 [all_clocks]
 
+# a late derate 5% over the layout's, since placed wires in the fused unit's tree cost more than the estimate
+set_timing_derate -late -cell_delay 1.10
+
 synthesize -stages $out/stages
 
 write_netlist $out/synth.v
