@@ -46,9 +46,10 @@ set gclk_inputs [get_ports {vtx_data[*] vtx_seq[*] vtx_load res_pop cfg_quiesce 
 set_input_delay {*}$gclk_outside -max 500 $gclk_inputs
 set_input_delay {*}$gclk_outside -min 0 $gclk_inputs
 
-# the result register feeds the crossbar and the port register in one cycle, so the tile keeps 113 ps to its pin
+# the result register feeds the crossbar and the port register in one cycle, so the tile keeps 133 ps, enough
+# for its clock-to-output, an inverter and the port buffer
 set gclk_outputs [get_ports {res_valid res_data[*] res_ports[*] res_seq[*] tile_credit}]
-set_output_delay {*}$gclk_outside -max 560 $gclk_outputs
+set_output_delay {*}$gclk_outside -max 540 $gclk_outputs
 set_output_delay {*}$gclk_outside -min 0 $gclk_outputs
 
 # register ring on rclk
