@@ -4,6 +4,24 @@
     "rtl/common/tsu_pkg.sv",
     "rtl/common/tsu_clock_gate.sv",
     "rtl/common/tsu_sync.sv",
+    "rtl/fma/tsu_compressor_4to2.sv",
+    "rtl/fma/tsu_compressor_5to2.sv",
+    "rtl/fma/tsu_fma.sv",
+    "rtl/fma/tsu_fma_add.sv",
+    "rtl/fma/tsu_fma_addend.sv",
+    "rtl/fma/tsu_fma_booth_recoder.sv",
+    "rtl/fma/tsu_fma_compound_adder.sv",
+    "rtl/fma/tsu_fma_leading_one.sv",
+    "rtl/fma/tsu_fma_lza.sv",
+    "rtl/fma/tsu_fma_normalize.sv",
+    "rtl/fma/tsu_fma_normalize_exponent.sv",
+    "rtl/fma/tsu_fma_operands.sv",
+    "rtl/fma/tsu_fma_partial_products.sv",
+    "rtl/fma/tsu_fma_round.sv",
+    "rtl/fma/tsu_fma_row_4to2.sv",
+    "rtl/fma/tsu_fma_row_5to2.sv",
+    "rtl/fma/tsu_fma_tree_lower.sv",
+    "rtl/fma/tsu_fma_tree_upper.sv",
     "rtl/tile/tsu_tile.sv",
     "rtl/tile/tsu_tile_box.sv",
     "rtl/tile/tsu_tile_capture.sv",
@@ -12,6 +30,7 @@
     "rtl/tile/tsu_tile_reset.sv",
     "rtl/tile/tsu_tile_result.sv",
     "rtl/tile/tsu_tile_ring_node.sv",
+    "rtl/tile/tsu_tile_seed.sv",
     "rtl/tile/tsu_tile_sequencer.sv"
   ],
   "inc": [],

@@ -305,7 +305,7 @@ proc clock_source {iterm} {
   }
   return ""
 }
-# the scan inputs and scan outputs that a net reaches directly or through buffers
+# the scan inputs and scan outputs that a net reaches directly or through buffers and inverters that repair added
 proc scan_successors {net} {
   set found {}
   set nets [list $net]
@@ -323,7 +323,7 @@ proc scan_successors {net} {
       set pin [[$iterm getMTerm] getName]
       if {([$master isBlock] && [string match scan_in* $pin]) || ([string match SDFH* [$master getName]] && $pin eq "SI")} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }

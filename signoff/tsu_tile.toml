@@ -42,11 +42,11 @@ input_ns = [0.0, 0.500]
 # result bus into the crossbar, which has the rest of the cycle
 [[timing.port]]
 name = "res_*"
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.540]
 
 [[timing.port]]
 name = "tile_credit"
-output_ns = [0.0, 0.560]
+output_ns = [0.0, 0.540]
 
 # register ring, half of the rclk cycle on each side of a hop; tile_id is tied and read by the ring node
 [[timing.port]]

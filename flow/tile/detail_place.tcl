@@ -6,6 +6,9 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 
+# setup repair under ideal clocks; the fused unit's Booth and first tree stage start here short of the cycle
+repair_timing -setup
+
 detailed_placement
 check_placement -verbose
 

@@ -4,7 +4,7 @@ source flow/top/open.tcl
 # core less the keep-out; a tile counts its cells as its own floorplan did (synthesized cells and growth)
 set utilization 0.60
 set keepout_size 40.0
-set margin 2.16
+set margin 1.08
 
 set top_cells 0.0
 set scan_growth 0.0
@@ -60,7 +60,7 @@ set west_columns [expr {int(($band_west - $margin + $column_channel) / ($tile_wi
 set east_columns [expr {int(($die_width - $margin - $band_east + $column_channel) / ($tile_width + $column_channel))}]
 set rows [expr {int(($die_height - 2 * $margin + $least_bus_channel) / ($tile_height + $least_bus_channel))}]
 set needed [expr {int(ceil([llength $tiles] / double($west_columns + $east_columns)))}]
-puts [format "floorplan: die %.3f x %.3f um, keep-out {%s}, %d west and %d east columns, %d rows" $die_width $die_height $keepout $west_columns $east_columns $rows]
+puts [format "floorplan: die %.3f x %.3f um, keep-out {%s}, %d west and %d east columns, %d rows" $die_width $die_height [lmap value $keepout {format %.3f $value}] $west_columns $east_columns $rows]
 if {$needed > $rows} {
   error "floorplan: [llength $tiles] tiles of $tile_width x $tile_height um need $needed rows in [expr {$west_columns + $east_columns}] columns, and the die holds $rows"
 }
@@ -106,6 +106,19 @@ foreach x $column_x {
     [lindex $ordered $index] setPlacementStatus FIRM
     incr index
   }
+}
+
+# clearance from the keep-out to the nearest tile, at least 5 um
+set nearest 1e9
+foreach tile $tiles {
+  set box [$tile getBBox]
+  set dx [expr {max(0.0, max([$box xMin] / 1000.0 - [lindex $keepout 2], [lindex $keepout 0] - [$box xMax] / 1000.0))}]
+  set dy [expr {max(0.0, max([$box yMin] / 1000.0 - [lindex $keepout 3], [lindex $keepout 1] - [$box yMax] / 1000.0))}]
+  set nearest [expr {min($nearest, hypot($dx, $dy))}]
+}
+puts [format "floorplan: nearest tile %.3f um from the keep-out" $nearest]
+if {$nearest < 5.0} {
+  error [format "floorplan: the nearest tile lies %.3f um from the keep-out, under 5 um" $nearest]
 }
 
 # keep-out: no cells, and no wires on M1 to M5
@@ -156,6 +169,7 @@ puts $report [format "columns                  %d west and %d east of the hub ba
 puts $report [format "rows                     %d, y {%s}" $rows $row_y]
 puts $report [format "bus channel              %9.3f um, back channel %.3f um, column channel %.3f um" $bus_channel $back_channel $column_channel]
 puts $report [format "north strip              %9.3f um" $north_strip]
+puts $report [format "keep-out clearance       %9.3f um to the nearest tile" $nearest]
 close $report
 
 write_db $::env(OUT_DB)
