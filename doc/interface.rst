@@ -183,3 +183,32 @@ only by the top.
 
 The head result register holds the tile's oldest finished triangle. Results
 leave a tile in its own start order.
+
+Timing between top and tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All figures count ``gclk`` edges, and "at edge n" means the flop output that
+changes at edge n.
+
+.. table::
+
+   ===============================================  =======  ====================================================
+   step                                             edges    detail
+   ===============================================  =======  ====================================================
+   ``tile_credit`` to ``vtx_load`` sampled            4       top credit register, distributor pick, two broadcast
+                                                              stages
+   acceptance at ``pa_*`` to ``vtx_load`` sampled     3       at an idle block
+   ``vtx_load`` sampled to ``res_valid``              27      at an idle tile (record assembled in slot 25)
+   ``res_valid`` to ``sconvK_valid``                  4       at an idle port
+   ``res_pop`` sampled to the next head               1       a stalled record enters one edge later
+   ===============================================  =======  ====================================================
+
+The tile pulses ``tile_credit`` in slot 10 of each triangle's window. With
+the loop latency of 4, the next triangle is sampled at the edge that enters
+slot 14, which leaves one cycle for the round-robin to serve another tile
+first. A later credit would make a triangle miss slot 0, and an earlier one
+would keep each triangle waiting longer in the holding register, which adds
+to the triangles in flight. The latency from acceptance to delivery at an
+idle block is therefore 3 + 27 + 4 = 34 cycles. At the full rate of 0.75
+triangles per cycle that keeps about 26 triangles in flight, within the 32
+that the sequence numbers allow.

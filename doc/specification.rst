@@ -304,7 +304,9 @@ taken when it issues a triangle to that tile. The tile returns it with a
 one-cycle ``tile_credit`` pulse once the holding register is empty, early
 enough that the next triangle reaches the holding register before the next
 slot 0. The loop latency and the credit slot are given in *Boiro-TSU
-interface*, under the tile ports.
+interface*, under *Timing between top and tile*. An idle tile starts a
+triangle at once, as early as the cycle in which the previous triangle's
+last dilation issues.
 
 Ordering and delivery
 ---------------------
