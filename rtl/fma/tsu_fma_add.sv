@@ -1,0 +1,38 @@
+module tsu_fma_add (
+  input  logic [174:0] sum_row,
+  input  logic [174:0] carry_row,
+  output logic [171:0] magnitude,
+  output logic [7:0]   lead_estimate,
+  output logic         negative,
+  output logic         zero
+);
+
+  // the rows add up to the window value minus one
+  logic [174:0] value_less_one;
+  logic [174:0] value;
+
+  tsu_fma_compound_adder #(.WIDTH(175)) u_adder (
+    .a           (sum_row),
+    .b           (carry_row),
+    .sum         (value_less_one),
+    .sum_plus_one(value)
+  );
+
+  assign negative = value[174];
+
+  // the negation of the value is the complement of the value less one
+  assign magnitude = negative ? ~value_less_one[171:0] : value[171:0];
+
+  // rows summing to minus one are exactly the complementary ones
+  assign zero = &(sum_row ^ carry_row);
+
+  tsu_fma_lza #(
+    .WIDTH         (175),
+    .POSITION_WIDTH(8)
+  ) u_lza (
+    .a       (sum_row),
+    .b       (carry_row),
+    .position(lead_estimate)
+  );
+
+endmodule

@@ -1,0 +1,63 @@
+#!/bin/bash
+# Unit tests of the fused unit: compressor proofs, random and directed
+# vectors in Verilator with stalls, and a short four-state run.
+# usage: tests/fma/run.sh [RANDOM_COUNT] [SEED]
+set -u
+
+count=${1:-2000000}
+seed=${2:-1}
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+out=$root/build/fma/bench
+mkdir -p "$out"
+
+passed=0
+failed=0
+
+tally() {
+  local line
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$1" | tail -1)
+  if [ -z "$line" ]; then
+    echo "$2: no result line, counted as failed"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "$2: $line"
+  passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+  failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+}
+
+sources=("$root"/rtl/fma/*.sv "$root/rtl/common/tsu_clock_gate.sv" "$root/tb/cells/ICGx2_ASAP7_75t_R.sv")
+
+# compressor proofs
+"$here/prove_compressors.sh" > "$out/proofs.log" 2>&1
+proofs=$?
+cat "$out/proofs.log"
+if [ $proofs -ne 0 ]; then
+  failed=$((failed + 1))
+fi
+
+# vectors
+python3 "$here/gen_vectors.py" --directed --count "$count" --seed "$seed" --jobs 4 --out "$out/vectors.txt" \
+  || failed=$((failed + 1))
+
+# Verilator bench, two stall mixes
+verilator --cc --exe --build -j 4 -O3 -Wno-fatal -Wno-UNUSEDSIGNAL --Mdir "$out/obj" --top-module tsu_fma \
+  -o tsu_fma_bench "${sources[@]}" "$here/tsu_fma_bench.cpp" > "$out/verilator_build.log" 2>&1 \
+  || { echo "Verilator build failed, see $out/verilator_build.log"; failed=$((failed + 1)); }
+
+"$out/obj/tsu_fma_bench" "$out/vectors.txt" "$seed" 75 85 > "$out/bench_stalls.log" 2>&1
+tally "$out/bench_stalls.log" "Verilator, advance 75%"
+"$out/obj/tsu_fma_bench" "$out/vectors.txt" "$((seed + 1))" 100 100 > "$out/bench_full_rate.log" 2>&1
+tally "$out/bench_full_rate.log" "Verilator, full rate"
+grep -h MISMATCH "$out"/bench_*.log | head -20
+
+# four-state run in the simulator
+head -n 3000 "$out/vectors.txt" > "$out/xcheck_vectors.txt"
+printf '%s\n' "$here/tsu_fma_xcheck_tb.sv" "${sources[@]}" > "$out/xcheck.f"
+poppy sim -f "$out/xcheck.f" --top tsu_fma_xcheck_tb --seed "$seed" +vectors="$out/xcheck_vectors.txt" \
+  > "$out/xcheck.log" 2>&1
+tally "$out/xcheck.log" "four-state simulator"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
