@@ -27,8 +27,7 @@ module tsu_commit_control (
     .data_out(request_sync)
   );
 
-  // the copy waits until the input stage is empty with pa_ready low and every port pointer has caught
-  // up with the next sequence number, one cycle late, which only delays the copy
+  // drained is one cycle old, which only delays the copy
   assign copy = (state == DRAIN) & request_sync & drained;
 
   always_ff @(posedge gclk) begin
@@ -70,7 +69,7 @@ module tsu_commit_control (
     end
   end
 
-  // pa_ready falls in the cycle after the request is seen, and rises in the cycle after the copy
+  // acceptance
   assign accept = config_valid & ((state == HOLD) | ((state == IDLE) & !request_sync));
 
 endmodule

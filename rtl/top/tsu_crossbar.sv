@@ -6,7 +6,7 @@ module tsu_crossbar
   output logic [NUM_PORTS-1:0][RESULT_WIDTH-1:0] crossing
 );
 
-  // one-hot and-or mux per port; the select is a register, so the whole cycle is left for the wire
+  // one-hot and-or mux per port
   always_comb begin
     for (int k = 0; k < NUM_PORTS; k++) begin
       crossing[k] = '0;

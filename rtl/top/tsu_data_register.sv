@@ -11,7 +11,7 @@ module tsu_data_register #(
 
   localparam int SLICES = (WIDTH + SLICE - 1) / SLICE;
 
-  // one clock gate per slice keeps each gated net small for the clock tree
+  // one clock gate per slice
   for (genvar i = 0; i < SLICES; i++) begin : g_slice
     localparam int LOW = i * SLICE;
     localparam int HIGH = (LOW + SLICE > WIDTH) ? WIDTH - 1 : LOW + SLICE - 1;

@@ -22,7 +22,7 @@ module tsu_distributor
   logic [NUM_PORTS-1:0]              below_limit_by_one;
   logic [NUM_PORTS-1:0]              port_empty;
 
-  // round robin over the tiles that hold a credit, starting after the last one served
+  // round robin over credited tiles
   assign preferred = credit & priority_mask;
   assign candidates = (preferred != '0) ? preferred : credit;
   assign pick = candidates & ~(candidates - NUM_TILES'(1));
@@ -30,8 +30,8 @@ module tsu_distributor
   assign issue = head_valid & (credit != '0) & !full_q;
   assign grant = issue ? pick : '0;
 
-  // a triangle stays in flight until every port has passed it, so the port that is furthest behind
-  // sets the limit; the pointers' own advance in this cycle is left out, which only costs a cycle at 32
+  // in-flight limit
+  // The pointers' own advance in this cycle is left out, which only costs a cycle at 32.
   for (genvar k = 0; k < NUM_PORTS; k++) begin : g_port
     assign at_limit[k] = (outstanding[k] == (SEQ_WIDTH + 1)'(IN_FLIGHT_MAX));
     assign below_limit_by_one[k] = (outstanding[k] == (SEQ_WIDTH + 1)'(IN_FLIGHT_MAX - 1));

@@ -81,7 +81,7 @@ module tsu_input_stage
     end
   end
 
-  // the distributor takes the oldest triangle, straight from the pin register when the buffer is empty
+  // oldest triangle, bypassing an empty buffer
   assign head_valid = buffered | arrival;
 
   always_comb begin
@@ -91,8 +91,8 @@ module tsu_input_stage
     end
   end
 
-  // pa_ready is offered only when the buffer can hold every triangle that may still arrive, with no
-  // issue assumed; the third reset flop drops it one edge before the reset reaches this stage
+  // pa_ready is offered only if the buffer can take every triangle that may still arrive while nothing
+  // issues. The third reset flop drops it one edge before the reset reaches this stage.
   assign committed = 3'(count) + 3'(arrival) + 3'(ready_q) - 3'(issue);
   assign ready_next = early_reset_n & reset_n & accept & (committed <= 3'd1);
 

@@ -28,8 +28,8 @@ module tsu_port_stage
 
   assign skid_full = (count != 2'd0);
 
-  // the skid registers take every crossing that may not go straight to the output register, so their
-  // enables never wait for sconv_ready; only the pointers and counts depend on it
+  // The skid registers take every crossing that may not go straight to the output register, so their
+  // enables never wait for sconv_ready.
   for (genvar i = 0; i < 2; i++) begin : g_skid
     assign skid_write[i] = crossing_valid & (skid_full | output_valid) & (write_pointer == 1'(i));
 
@@ -44,7 +44,7 @@ module tsu_port_stage
     );
   end
 
-  // output register: sconv_ready reaches only the clock gate enables and a few control flops
+  // output register, loaded by sconv_ready
   assign open_slot = !output_valid | sconv_ready;
   assign from_skid = open_slot & skid_full;
   assign direct = open_slot & !skid_full & crossing_valid;
@@ -86,7 +86,7 @@ module tsu_port_stage
 
   assign sconv_valid = output_valid;
 
-  // a new select is allowed only if the stored results, the one crossing and the new one fit in three places
+  // room for one more select
   assign room = (3'(output_valid) + 3'(count) + 3'(crossing_valid)) <= 3'd2;
 
   always_ff @(posedge gclk) begin

@@ -17,14 +17,14 @@ module tsu_reorder
   localparam int ENTRIES = 1 << SEQ_WIDTH;
   localparam int TILE_INDEX_WIDTH = 4;
 
-  // heads of the tiles, registered at the hub with the sequence number also decoded
+  // tile heads at the hub
   logic [NUM_TILES-1:0]                head_valid;
   logic [NUM_TILES-1:0][SEQ_WIDTH-1:0] head_seq;
   logic [NUM_TILES-1:0][ENTRIES-1:0]   head_slot;
   logic [NUM_TILES-1:0][NUM_PORTS-1:0] head_ports;
 
-  // head tracking: a head is recorded once; after its pop the tile may show it for a few more cycles,
-  // so it is told apart from the next head by its sequence number, one cycle ahead of the record
+  // head tracking
+  // A popped head can stay visible for a few cycles, so a new head is told apart by its sequence number.
   logic [NUM_TILES-1:0]                seen;
   logic [NUM_TILES-1:0][SEQ_WIDTH-1:0] seen_seq;
   logic [NUM_TILES-1:0]                seen_next;
@@ -119,9 +119,9 @@ module tsu_reorder
     end
   end
 
-  // port pointers, one-hot over the entries, with each port's count of entries it has not passed;
-  // a pointer skips a done entry that leaves the port out and takes one that names it while the port
-  // stage has room, and a done entry that names the port is still at the head of its tile
+  // port pointers
+  // A done entry that names the port is still at the head of its tile, because the tile pops it only
+  // after every port it names has taken it.
   logic [NUM_PORTS-1:0][ENTRIES-1:0]           position;
   logic [NUM_PORTS-1:0]                        allocated;
   logic [NUM_PORTS-1:0]                        current_done;
@@ -158,7 +158,7 @@ module tsu_reorder
       assign select_next[k][t] = take[k] & (current_tile[k] == TILE_INDEX_WIDTH'(t));
     end
 
-    // both neighbours of the count are formed ahead, so that issue and advance only select
+    // both neighbours formed ahead
     assign outstanding_more[k] = outstanding[k] + (SEQ_WIDTH + 1)'(1);
     assign outstanding_less[k] = outstanding[k] - (SEQ_WIDTH + 1)'(1);
 

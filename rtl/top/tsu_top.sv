@@ -219,8 +219,9 @@ module tsu_top
     .config_valid      (config_valid)
   );
 
-  // tiles; gclk scan chain k threads the four gclk chains of tiles k, k + GCLK_CHAINS, ...,
-  // and the last chain threads every tile's rclk chain
+  // tiles and their scan chains
+  // Chain k threads the gclk chains of tiles k, k + GCLK_CHAINS and so on, and the last chain threads
+  // every tile's rclk chain.
   logic [NUM_TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_in;
   logic [NUM_TILES-1:0][TILE_SCAN_CHAINS-1:0] tile_scan_out;
 

@@ -12,7 +12,7 @@ module tsu_top_reset (
 
   logic [3:0] reset_stage_n;
 
-  // gclk retiming: two flops at the pins, two for the top's own logic
+  // gclk retiming
   always_ff @(posedge gclk) begin
     reset_stage_n <= {reset_stage_n[2:0], rst_n};
   end
@@ -21,7 +21,7 @@ module tsu_top_reset (
   assign early_reset_n = reset_stage_n[2];
   assign reset_n = reset_stage_n[3];
 
-  // rclk retiming; every stage also gates the ring's input delay line
+  // rclk retiming
   always_ff @(posedge rclk) begin
     ring_reset_stage_n <= {ring_reset_stage_n[2:0], ring_rst_n};
   end

@@ -72,8 +72,8 @@ module tsu_top_ring_node
     .data_out(config_valid_sync)
   );
 
-  // input delay line, one stage per reset retiming flop, so that a packet and the reset level sampled
-  // with it reach the head together; a packet sampled under reset loses its valid bit on the way
+  // input delay line
+  // Each stage matches a reset retiming flop, so a packet sampled under reset loses its valid bit here.
   always_ff @(posedge rclk) begin
     delay_valid[0] <= ring_in_valid;
     delay_packet[0] <= {ring_in_write, ring_in_addr, ring_in_data};
@@ -102,12 +102,12 @@ module tsu_top_ring_node
   assign is_status = to_top & (packet_addr[3:0] == REG_STATUS);
   assign pending = (state != IDLE);
 
-  // while a commit is open, staging writes (every write not to the top node) and commits are dropped
+  // drops while a commit is open
   assign drop = delay_valid[3] & packet_write & pending & (!to_top | is_commit);
   assign start_commit = delay_valid[3] & packet_write & is_commit & !pending;
   assign clear_dropped = delay_valid[3] & packet_write & is_status & packet_data[1];
 
-  // reads leave the head with zero data, which the addressed tile replaces; the top answers status
+  // read data, replaced again by the addressed tile
   assign status = {{(RING_DATA_WIDTH - 3){1'b0}}, config_valid_sync, write_dropped, pending};
 
   always_comb begin
@@ -154,8 +154,8 @@ module tsu_top_ring_node
     .data_out({ring_out_write, ring_out_addr, ring_out_data})
   );
 
-  // commit handshake, rclk side: the request opens once the commit packet has passed every tile and
-  // the acknowledge of an earlier handshake is low
+  // commit handshake
+  // The request waits for the acknowledge of an interrupted handshake to fall.
   assign commit_returned = chain_in_valid & chain_in_write & (chain_in_addr == COMMIT_ADDRESS);
 
   always_comb begin
