@@ -78,13 +78,10 @@ foreach {clock outside chains} [list gclk $gclk_outside {0 1 2 3} rclk $rclk_out
   }
 }
 
-# crossings between rclk and gclk
-# staging registers (rclk) reach the active registers (gclk) only while the commit handshake holds them still,
-# and the request, acknowledge and config_valid bits pass two-flop synchronizers; one gclk period bounds the
-# skew between bits so that every bit has settled before the synchronized request can act on it
+# crossing from rclk to gclk
+# the staging registers (rclk) reach the active registers (gclk) only in the cfg_quiesce cycle of a commit, while
+# the handshake holds them still; one gclk period bounds the skew between their bits
 set_max_delay -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks gclk] 694
-set_max_delay -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks rclk] 694
 
-# the same crossings have no hold relation, because the two clocks have no fixed phase
+# the same crossing has no hold relation, because the two clocks have no fixed phase
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks gclk]
-set_false_path -hold -from [get_clocks gclk] -to [get_clocks rclk]
