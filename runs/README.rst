@@ -1,0 +1,27 @@
+Runs
+====
+
+Figures are at the slow corner from OpenROAD on the placed DEF with placement
+parasitics and ideal clocks. Overflow is global placement's final overflow.
+No run has been routed, so no DRC count exists yet. Area is the placed cell
+area without the tiles. Figures marked n/r were not recorded before the next
+run replaced its logs.
+
+=======  ===================  ========  ============  ========  ========  ===  ==========
+Run      Stage reached        WNS (ps)  TNS (ps)      Hold      Overflow  DRC  Area (um2)
+=======  ===================  ========  ============  ========  ========  ===  ==========
+tile-1   detailed placement      -34.9      -1,829.7     +16.6    n/r       --   n/r
+tile-2   detailed placement      -41.3      -1,314.1     +16.5    n/r       --   n/r
+tile-3   detailed placement      -35.8        -513.9     +13.7    n/r       --   n/r
+tile-4   detailed placement       +4.0           0.0     +16.3    n/r       --   n/r
+tile-5   detailed placement      +12.0           0.0     +15.3    0.0997    --   4,856
+top-1    detailed placement   -1,130.9    -993,914.0     +20.3    n/r       --   n/r
+top-2    detailed placement   -1,126.7  -1,049,347.2     +20.3    0.0985    --   10,254
+=======  ===================  ========  ============  ========  ========  ===  ==========
+
+Records:
+
+- ``tile_placed_timing.rst``: tile runs 1 to 5, the fused unit's first stage.
+- ``top_first_placement.rst``: top runs 1 and 2, the crossbar and broadcast paths.
+- ``check_floorplan_fails.rst``: the floorplan check on two bad floorplans.
+- ``early_signoff.rst``: early sign-off of both levels.
