@@ -1,4 +1,5 @@
 include tools/flow.mk
+include tests.mk
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
