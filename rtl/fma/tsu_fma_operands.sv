@@ -54,27 +54,32 @@ module tsu_fma_operands (
 
   assign special = (&exponent_a) | (&exponent_b) | (&exponent_c) | (&exponent_d) | (&exponent_e);
 
-  // product exponent compare
-  logic       zero_ab;
-  logic       zero_cd;
-  logic [8:0] sum_ab;
-  logic [8:0] sum_cd;
-  logic [9:0] difference;
-  logic [9:0] reverse;
-  logic       ab_smaller;
-  logic       swap;
-  logic [6:0] shift;
+  // product exponent compare, with both signs of the difference and the
+  // clamp decided in parallel from the four exponents
+  logic        zero_ab;
+  logic        zero_cd;
+  logic [8:0]  sum_ab;
+  logic [8:0]  sum_cd;
+  logic [9:0]  difference;
+  logic [9:0]  reverse;
+  logic [10:0] beyond_cd;
+  logic [10:0] beyond_ab;
+  logic        ab_smaller;
+  logic        swap;
 
   assign zero_ab = zero_a | zero_b;
   assign zero_cd = zero_c | zero_d;
   assign sum_ab = {1'b0, exponent_a} + {1'b0, exponent_b};
   assign sum_cd = {1'b0, exponent_c} + {1'b0, exponent_d};
 
-  assign difference = {1'b0, sum_ab} - {1'b0, sum_cd};
-  assign reverse = {1'b0, sum_cd} - {1'b0, sum_ab};
+  assign difference = 10'(exponent_a) + 10'(exponent_b) - 10'(exponent_c) - 10'(exponent_d);
+  assign reverse = 10'(exponent_c) + 10'(exponent_d) - 10'(exponent_a) - 10'(exponent_b);
+  assign beyond_cd = 11'(exponent_a) + 11'(exponent_b) - 11'(exponent_c) - 11'(exponent_d) - 11'd74;
+  assign beyond_ab = 11'(exponent_c) + 11'(exponent_d) - 11'(exponent_a) - 11'(exponent_b) - 11'd74;
   assign ab_smaller = difference[9];
 
-  // a zero product takes the other's place, so nothing is aligned against it
+  // a zero product takes the other's place; it is then the smaller product
+  // and adds nothing wherever it is aligned
   assign swap = zero_ab | (~zero_cd & ab_smaller);
 
   always_comb begin
@@ -87,13 +92,28 @@ module tsu_fma_operands (
     end
   end
 
-  // the smaller product moves down by at most 73 columns
-  assign shift = (delta > 9'd73) ? 7'd73 : delta[6:0];
+  // both candidates of the smaller product's multiplicand are aligned, by
+  // at most 73 columns, before the swap picks one
+  logic [96:0] a_aligned;
+  logic [96:0] c_aligned;
 
-  // swapped products, the smaller one's multiplicand aligned
-  logic        sign_ab;
-  logic        sign_cd;
-  logic [23:0] y_unshifted;
+  tsu_fma_align_shift u_align_a (
+    .significand(significand_a),
+    .amount     (reverse[6:0]),
+    .far        (~beyond_ab[10]),
+    .aligned    (a_aligned)
+  );
+
+  tsu_fma_align_shift u_align_c (
+    .significand(significand_c),
+    .amount     (difference[6:0]),
+    .far        (~beyond_cd[10]),
+    .aligned    (c_aligned)
+  );
+
+  // swapped products
+  logic sign_ab;
+  logic sign_cd;
 
   assign sign_ab = a[31] ^ b[31];
   assign sign_cd = c[31] ^ d[31] ^ negate_cd;
@@ -101,11 +121,9 @@ module tsu_fma_operands (
   assign x_multiplicand = swap ? significand_c : significand_a;
   assign x_multiplier = swap ? significand_d : significand_b;
   assign x_negative = swap ? sign_cd : sign_ab;
-  assign y_unshifted = swap ? significand_a : significand_c;
+  assign y_multiplicand = swap ? a_aligned : c_aligned;
   assign y_multiplier = swap ? significand_b : significand_d;
   assign y_negative = swap ? sign_ab : sign_cd;
-
-  assign y_multiplicand = {y_unshifted, 73'd0} >> shift;
 
   // addend
   logic [8:0] sum_x;
