@@ -9,6 +9,7 @@
     "rtl/fma/tsu_fma.sv",
     "rtl/fma/tsu_fma_add.sv",
     "rtl/fma/tsu_fma_addend.sv",
+    "rtl/fma/tsu_fma_align_shift.sv",
     "rtl/fma/tsu_fma_booth_recoder.sv",
     "rtl/fma/tsu_fma_compound_adder.sv",
     "rtl/fma/tsu_fma_leading_one.sv",
@@ -58,9 +59,34 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tsu_tb",
+    "files": [
+      "rtl/top/tsu_broadcast.sv",
+      "rtl/top/tsu_commit_control.sv",
+      "rtl/top/tsu_crossbar.sv",
+      "rtl/top/tsu_data_register.sv",
+      "rtl/top/tsu_distributor.sv",
+      "rtl/top/tsu_input_stage.sv",
+      "rtl/top/tsu_port_stage.sv",
+      "rtl/top/tsu_reorder.sv",
+      "rtl/top/tsu_top.sv",
+      "rtl/top/tsu_top_reset.sv",
+      "rtl/top/tsu_top_ring_node.sv",
+      "tb/tsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/tsu_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

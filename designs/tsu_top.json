@@ -9,6 +9,7 @@
     "rtl/fma/tsu_fma.sv",
     "rtl/fma/tsu_fma_add.sv",
     "rtl/fma/tsu_fma_addend.sv",
+    "rtl/fma/tsu_fma_align_shift.sv",
     "rtl/fma/tsu_fma_booth_recoder.sv",
     "rtl/fma/tsu_fma_compound_adder.sv",
     "rtl/fma/tsu_fma_leading_one.sv",
@@ -69,9 +70,31 @@
       "sync": true
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tsu_tb",
+    "files": [
+      "tb/tsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random_ready +seed=1",
+      "+test=port_hold",
+      "+test=burst",
+      "+test=special",
+      "+test=ring",
+      "+test=reset_gclk",
+      "+test=reset_ring",
+      "+test=reset_cross",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/tsu_model.py",
   "macros": [
     "tsu_tile"
   ],
