@@ -9,8 +9,16 @@ every scan converter whose screen interleave the box touches. The block runs
 on ``gclk`` at 1.44 GHz. Its configuration is written over a register ring on
 ``rclk`` at 200 MHz, which is asynchronous to ``gclk``.
 
-``NUM_TILES`` is 12 (the architecture accepts 7 to 14) and is set in the RTL
-package ``tsu_pkg``. Every tile starts a triangle every 16 cycles, so the
+``NUM_TILES`` is 9 and is set in the RTL package ``tsu_pkg``. The
+architecture accepts 7 to 14 and asks for the count whose placed cell total
+comes nearest 333,000. The first synthesis gave 30,757 cells for a tile,
+which became 32,893 once placed with scan flops and repair, against the
+25,000 that the plan estimated. The top's own logic gave 29,341 cells with
+twelve tiles. Nine tiles and the smaller top give about 296,000 tile cells
+and, with the top's placed cells, about 330,000 to 340,000 in all, while ten
+tiles would already place about 329,000 in the tiles alone. The planned size
+per tile is therefore corrected to about 33,000 placed cells, and the block
+sustains 9/16 triangles per cycle. Every tile starts a triangle every 16 cycles, so the
 block sustains ``NUM_TILES``/16 triangles per cycle. The port signals, the
 register map and the ordering rules that verification needs are in
 *Boiro-TSU interface*. This document gives the arithmetic, the processing
@@ -399,7 +407,8 @@ Scan
 
 Scan is full scan with ASAP7 SDFH flops (whose QN output inverts the
 chain). A chain never mixes ``gclk`` and ``rclk`` flops. A tile has four
-``gclk`` chains and one ``rclk`` chain. At the top, chain k for k below 12 is
-tile k's four ``gclk`` chains and a segment of the top's ``gclk`` flops, and
-chain 12 holds every ``rclk`` flop. Clock gates take ``scan_en`` as their
+``gclk`` chains and one ``rclk`` chain. At the top there are ``NUM_TILES`` + 1
+chains. Chain k for k below ``NUM_TILES`` is tile k's four ``gclk`` chains and
+a segment of the top's ``gclk`` flops, and the last chain holds every
+``rclk`` flop. Clock gates take ``scan_en`` as their
 test enable. In shift mode both clock pins run at 10 ns.

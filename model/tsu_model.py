@@ -1,9 +1,18 @@
+import re
 from dataclasses import dataclass, field
 from fractions import Fraction
+from pathlib import Path
 
 from tsu_fp32 import fma2
 
-NUM_TILES = 12
+
+# tile count from the RTL package, so that model and RTL never disagree
+def package_tiles():
+    text = (Path(__file__).resolve().parent.parent / "rtl/common/tsu_pkg.sv").read_text()
+    return int(re.search(r"NUM_TILES\s*=\s*(\d+)", text).group(1))
+
+
+NUM_TILES = package_tiles()
 NUM_PORTS = 4
 
 SIGN = 0x80000000

@@ -976,6 +976,22 @@ module tsu_tb;
     end
   endfunction
 
+  // a held port keeps three results in its own registers, so a commit waits only for more than that
+  function automatic void offer_for_port(int port, int count);
+    int found;
+    found = 0;
+    for (int tries = 0; found < count; tries++) begin
+      if (tries == triangle_count) begin
+        finish_fail($sformatf("bench: no triangle of the set reaches port %0d", port));
+        return;
+      end
+      if (mask_for(next_in_sequence, config_active)[port]) begin
+        found++;
+      end
+      offer_sequence(1);
+    end
+  endfunction
+
   task automatic wait_offers_taken(int limit);
     for (int waited = 0; offer_queue.size() > 0 || offered >= 0; waited++) begin
       if (waited > limit) begin
@@ -1260,17 +1276,13 @@ module tsu_tb;
     drain(3000);
   endtask
 
-  // the directed ring sequence of the vector files, for twelve tiles
+  // the directed ring sequence of the vector files, made for the package's tile count
   task automatic ring_sequence();
     logic [47:0] steps [MAX_RING_STEPS];
     logic [47:0] outcomes [MAX_RING_STEPS];
     int ids [$];
     int lines [$];
     logic [2:0] status;
-    if (NUM_TILES != 12) begin
-      finish_fail("the ring sequence in the vector files is written for twelve tiles");
-      return;
-    end
     require_file({cases_dir, "/ring.in.hex"});
     require_file({cases_dir, "/ring.exp.hex"});
     for (int n = 0; n < MAX_RING_STEPS; n++) begin
@@ -1421,7 +1433,7 @@ module tsu_tb;
       held++;
     end
     ready_mode[held] = READY_OFF;
-    offer_sequence(20);
+    offer_for_port(held, 8);
     wait_offers_taken(2000);
     repeat (80) @(posedge gclk);
     write_staging(ROTATED);
@@ -1582,7 +1594,7 @@ module tsu_tb;
     offer_queue.delete();
     wait_offers_taken(2000);
     ready_mode[0] = READY_OFF;
-    offer_sequence(12);
+    offer_for_port(0, 8);
     wait_offers_taken(400);
     write_staging(ROTATED);
     ring_drain();

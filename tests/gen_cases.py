@@ -716,7 +716,7 @@ def ring_actions(rng):
     send(0, status)
     send(1, status, 0x2)
     send(0, status)
-    for tile in (0, 3, 11):
+    for tile in (0, 3, model.NUM_TILES - 1):
         for register in range(10):
             send(0, tile << 4 | register)
 

@@ -1,7 +1,7 @@
 package tsu_pkg;
 
   // tile count, 7 to 14
-  localparam int NUM_TILES = 12;
+  localparam int NUM_TILES = 9;
 
   // widths
   localparam int TRIANGLE_WIDTH = 400;
@@ -10,7 +10,7 @@ package tsu_pkg;
   localparam int IN_FLIGHT_MAX = 32;
   localparam int NUM_PORTS = 4;
   localparam int TILE_SCAN_CHAINS = 5;
-  localparam int TOP_SCAN_CHAINS = 13;
+  localparam int TOP_SCAN_CHAINS = NUM_TILES + 1;
 
   // ring packet
   localparam int RING_ADDR_WIDTH = 8;

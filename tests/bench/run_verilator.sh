@@ -8,7 +8,7 @@ build=${BENCH_BUILD:-build/bench/verilator}
 period=${PERIOD_NS:-0.694}
 mkdir -p "$build"
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tsu_tb \
+verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module tsu_tb \
   -Mdir "$build" -o tsu_tb $(rtl_files) tb/tsu_tb.sv > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"
   exit 1
@@ -26,7 +26,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
   start=$(date +%s.%N)
-  "$build/tsu_tb" $run ${BENCH_PLUSARGS:-} +period_ns=$period > "$log" 2>&1 || true
+  "$build/tsu_tb" +verilator+seed+${BENCH_SEED:-1} $run ${BENCH_PLUSARGS:-} +period_ns=$period > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)

@@ -316,12 +316,13 @@ def test_ring_reads_and_writes():
     assert ring.packet(False, 0xE1).data == 0
     assert ring.packet(False, 0x00).data is None
     assert ring.packet(True, 0xF0, 0x3F800000).valid
+    last = model.NUM_TILES - 1
     assert ring.packet(True, 0x38, 0xFFFFFFFF).valid
-    assert ring.packet(True, 0xB9, 0xFFFFFFFF).valid
+    assert ring.packet(True, (last << 4) | 9, 0xFFFFFFFF).valid
     assert ring.packet(True, 0xC0, 0x12345678).valid
-    assert all(ring.packet(False, tile << 4).data == 0x3F800000 for tile in range(12))
+    assert all(ring.packet(False, tile << 4).data == 0x3F800000 for tile in range(model.NUM_TILES))
     assert ring.packet(False, 0x38).data == 0xFF07
-    assert ring.packet(False, 0xB9).data == 0x3
+    assert ring.packet(False, (last << 4) | 9).data == 0x3
     assert ring.packet(False, 0x3A).data == 0
     for address in (0xC0, 0xD0, 0xE0, 0xE2, 0xF0, 0xF9):
         assert ring.packet(False, address).data == 0
