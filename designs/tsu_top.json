@@ -11,7 +11,6 @@
     "rtl/fma/tsu_fma_addend.sv",
     "rtl/fma/tsu_fma_align_shift.sv",
     "rtl/fma/tsu_fma_booth_recoder.sv",
-    "rtl/fma/tsu_fma_compound_adder.sv",
     "rtl/fma/tsu_fma_leading_one.sv",
     "rtl/fma/tsu_fma_lza.sv",
     "rtl/fma/tsu_fma_normalize.sv",

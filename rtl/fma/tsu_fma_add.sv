@@ -7,16 +7,13 @@ module tsu_fma_add (
   output logic         zero
 );
 
-  // the rows add up to the window value minus one
+  // the rows add up to the window value minus one; both sums are left to
+  // synthesis, which shares their carry network
   logic [174:0] value_less_one;
   logic [174:0] value;
 
-  tsu_fma_compound_adder #(.WIDTH(175)) u_adder (
-    .a           (sum_row),
-    .b           (carry_row),
-    .sum         (value_less_one),
-    .sum_plus_one(value)
-  );
+  assign value_less_one = sum_row + carry_row;
+  assign value = sum_row + carry_row + 175'd1;
 
   assign negative = value[174];
 
