@@ -1591,8 +1591,9 @@ module tsu_tb;
     end
 
     // ring reset while a held port keeps the commit draining: the commit is abandoned
+    // drain the workload first, or its triangles behind the held port would reach the in-flight limit
     offer_queue.delete();
-    wait_offers_taken(2000);
+    drain(2000);
     ready_mode[0] = READY_OFF;
     offer_for_port(0, 8);
     wait_offers_taken(400);
