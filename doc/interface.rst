@@ -49,7 +49,10 @@ A triangle transfers at each ``gclk`` edge at which ``pa_valid`` and
 the same cycle. The source may change ``pa_data`` and drop ``pa_valid`` only
 after a transfer. ``pa_ready`` is low while the active configuration is not
 valid, while a commit is draining the block, while 32 triangles are in
-flight, and around a reset as the specification states.
+flight, and around a reset as the specification states. Two accepted
+triangles can wait in the input stage without a sequence number, so at most
+34 triangles are accepted and not yet retired when a stalled port stops the
+input.
 
 Result ports
 ~~~~~~~~~~~~
