@@ -10,6 +10,7 @@ module tsu_reorder
   input  logic [SEQ_WIDTH-1:0]                 next_sequence,
   input  logic [NUM_PORTS-1:0]                 port_room,
   output logic [NUM_PORTS-1:0][NUM_TILES-1:0]  select,
+  output logic [NUM_PORTS-1:0][NUM_TILES-1:0]  select_next,
   output logic [NUM_TILES-1:0]                 res_pop,
   output logic [NUM_PORTS-1:0][SEQ_WIDTH:0]    outstanding
 );
@@ -130,7 +131,6 @@ module tsu_reorder
   logic [NUM_PORTS-1:0]                        skip;
   logic [NUM_PORTS-1:0]                        take;
   logic [NUM_PORTS-1:0]                        advance;
-  logic [NUM_PORTS-1:0][NUM_TILES-1:0]         select_next;
   logic [NUM_PORTS-1:0][SEQ_WIDTH:0]           outstanding_next;
   logic [NUM_PORTS-1:0][SEQ_WIDTH:0]           outstanding_more;
   logic [NUM_PORTS-1:0][SEQ_WIDTH:0]           outstanding_less;

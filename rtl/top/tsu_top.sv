@@ -95,9 +95,9 @@ module tsu_top
   );
 
   // vertex broadcast
-  logic [TRIANGLE_WIDTH-1:0] vtx_data;
-  logic [SEQ_WIDTH-1:0]      vtx_seq;
-  logic [NUM_TILES-1:0]      vtx_load;
+  logic [NUM_TILES-1:0][TRIANGLE_WIDTH-1:0] vtx_data;
+  logic [NUM_TILES-1:0][SEQ_WIDTH-1:0]      vtx_seq;
+  logic [NUM_TILES-1:0]                     vtx_load;
 
   tsu_broadcast u_broadcast (
     .gclk           (gclk),
@@ -120,6 +120,7 @@ module tsu_top
   logic [NUM_TILES-1:0]                   res_pop;
   logic [NUM_PORTS-1:0]                   port_room;
   logic [NUM_PORTS-1:0][NUM_TILES-1:0]    select;
+  logic [NUM_PORTS-1:0][NUM_TILES-1:0]    select_next;
   logic [NUM_PORTS-1:0][RESULT_WIDTH-1:0] crossing;
 
   tsu_reorder u_reorder (
@@ -132,14 +133,17 @@ module tsu_top
     .next_sequence(next_sequence),
     .port_room    (port_room),
     .select       (select),
+    .select_next  (select_next),
     .res_pop      (res_pop),
     .outstanding  (outstanding)
   );
 
   tsu_crossbar u_crossbar (
-    .select  (select),
-    .res_data(res_data),
-    .crossing(crossing)
+    .gclk       (gclk),
+    .reset_n    (reset_n),
+    .select_next(select_next),
+    .res_data   (res_data),
+    .crossing   (crossing)
   );
 
   // scan converter ports
@@ -251,8 +255,8 @@ module tsu_top
       .scan_in       (tile_scan_in[t]),
       .scan_out      (tile_scan_out[t]),
       .tile_id       (4'(t)),
-      .vtx_data      (vtx_data),
-      .vtx_seq       (vtx_seq),
+      .vtx_data      (vtx_data[t]),
+      .vtx_seq       (vtx_seq[t]),
       .vtx_load      (vtx_load[t]),
       .tile_credit   (tile_credit[t]),
       .res_valid     (res_valid[t]),
