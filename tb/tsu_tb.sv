@@ -559,7 +559,8 @@ module tsu_tb;
       end
       valid = (sconv_valid[k] === 1'b1);
       ready = (sconv_ready[k] === 1'b1);
-      if (hold_pending[k] && !flush) begin
+      // before the first reset has taken effect the ports hold power-up values
+      if (hold_pending[k] && !flush && gclk_checks) begin
         if (!valid) begin
           error($sformatf("sconv%0d_valid fell before its result was taken", k));
         end else if (sconv_data[k] !== hold_data[k]) begin
@@ -569,7 +570,7 @@ module tsu_tb;
       if (valid && gclk_checks && $isunknown(sconv_data[k])) begin
         error($sformatf("sconv%0d_data has unknown bits while valid", k));
       end
-      if (valid && ready) begin
+      if (valid && ready && gclk_checks) begin
         deliver(k);
       end
       if (measure_runs && ready) begin

@@ -26,7 +26,7 @@ for run in "${runs[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$build/$name.log"
   start=$(date +%s.%N)
-  "$build/tsu_tb" +verilator+seed+${BENCH_SEED:-1} $run ${BENCH_PLUSARGS:-} +period_ns=$period > "$log" 2>&1 || true
+  "$build/tsu_tb" +verilator+seed+${BENCH_SEED:-1} +verilator+rand+reset+${BENCH_RAND_RESET:-2} $run ${BENCH_PLUSARGS:-} +period_ns=$period > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1 || true)
