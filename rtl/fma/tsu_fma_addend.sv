@@ -21,7 +21,7 @@ module tsu_fma_addend (
   logic               dominant;
   logic               sticky;
 
-  assign distance_y = addend_distance + 11'($signed({2'b00, delta}));
+  assign distance_y = addend_distance + 11'(signed'({2'b00, delta}));
 
   assign near = delta <= 9'd73;
   assign above = addend_distance >= 11'sd51;
@@ -77,7 +77,7 @@ module tsu_fma_addend (
   always_comb begin
     lower_shift = 12'sd0;
     if (!near) begin
-      lower_shift = 12'($signed({3'b000, delta}) - 12'sd73);
+      lower_shift = 12'(signed'({3'b000, delta}) - 12'sd73);
     end else if (close && clamp_low) begin
       lower_shift = 12'(-11'sd52 - addend_distance);
     end

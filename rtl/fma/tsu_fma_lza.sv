@@ -7,9 +7,9 @@ module tsu_fma_lza #(
   output logic [POSITION_WIDTH-1:0] position
 );
 
-  // leading digit anticipation for the two's complement sum a + b; the
-  // magnitude of a + b + 1 then has its leading one within one column of
-  // the returned position, on either side
+  // leading digit anticipation for the two's complement sum a + b, which
+  // must not overflow; the magnitude of a + b + 1 then has its leading one
+  // at the returned position or one column below it
   logic [WIDTH-1:0] propagate;
   logic [WIDTH-1:0] generate_bit;
   logic [WIDTH-1:0] kill;

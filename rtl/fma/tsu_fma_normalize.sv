@@ -9,15 +9,15 @@ module tsu_fma_normalize (
   output logic signed [11:0] exponent
 );
 
-  // 27 columns from lead_estimate + 1 down to lead_estimate - 25 cover the
-  // leading one, 23 more bits and the round bit in all three cases
-  logic [198:0] extended;
-  logic [198:0] shifted;
-  logic [26:0]  field;
+  // 26 columns from lead_estimate down to lead_estimate - 25 hold the
+  // leading one, 23 more bits and the round bit in both cases
+  logic [197:0] extended;
+  logic [197:0] shifted;
+  logic [25:0]  field;
 
-  assign extended = {2'b00, magnitude, 25'd0};
+  assign extended = {1'b0, magnitude, 25'd0};
   assign shifted = extended >> lead_estimate;
-  assign field = shifted[26:0];
+  assign field = shifted[25:0];
 
   // columns below lead_estimate - 25 only feed the sticky bit
   logic [171:0] low_mask;
@@ -29,23 +29,15 @@ module tsu_fma_normalize (
 
   assign sticky_low = |(magnitude & low_mask);
 
-  // exponent of each possible leading column, computed beside the shift
+  // exponent of both possible leading columns, computed beside the shift
   logic signed [11:0] exponent_high;
-  logic signed [11:0] exponent_middle;
   logic signed [11:0] exponent_low;
 
   tsu_fma_normalize_exponent u_exponent_high (
-    .column        (10'(lead_estimate) + 10'd1),
-    .exponent_upper(exponent_upper),
-    .exponent_lower(exponent_lower),
-    .exponent      (exponent_high)
-  );
-
-  tsu_fma_normalize_exponent u_exponent_middle (
     .column        (10'(lead_estimate)),
     .exponent_upper(exponent_upper),
     .exponent_lower(exponent_lower),
-    .exponent      (exponent_middle)
+    .exponent      (exponent_high)
   );
 
   tsu_fma_normalize_exponent u_exponent_low (
@@ -56,16 +48,11 @@ module tsu_fma_normalize (
   );
 
   always_comb begin
-    if (field[26]) begin
-      significand = field[26:3];
-      round_bit = field[2];
-      sticky = sticky_low | (|field[1:0]);
-      exponent = exponent_high;
-    end else if (field[25]) begin
+    if (field[25]) begin
       significand = field[25:2];
       round_bit = field[1];
       sticky = sticky_low | field[0];
-      exponent = exponent_middle;
+      exponent = exponent_high;
     end else begin
       significand = field[24:1];
       round_bit = field[0];

@@ -137,11 +137,11 @@ module tsu_fma_operands (
   // products zero it is put 24 columns under the addend
   always_comb begin
     if (zero_ab & zero_cd) begin
-      frame = 10'($signed({2'b00, exponent_e}) - 10'sd174);
+      frame = 10'(signed'({2'b00, exponent_e}) - 10'sd174);
       addend_distance = 11'sd24;
     end else begin
-      frame = 10'($signed({1'b0, sum_x}) - 10'sd300);
-      addend_distance = 11'($signed({3'b000, exponent_e}) + 11'sd150 - $signed({2'b00, sum_x}));
+      frame = 10'(signed'({1'b0, sum_x}) - 10'sd300);
+      addend_distance = 11'(signed'({3'b000, exponent_e}) + 11'sd150 - signed'({2'b00, sum_x}));
     end
   end
 

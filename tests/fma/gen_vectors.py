@@ -362,6 +362,9 @@ def directed_cases():
     cases.append([0x7F800000, one, 0, 0, 0, 0, 0])
     cases.append([one, one, 0x7FC00000, one, 0, 0, 1])
     cases.append([one, one, 0, 0, 0xFF800000, 1, 0])
+    cases.append([0x7F800000, 0, 0, 0, 0, 0, 0])
+    cases.append([0x7FC00000, 0, one, one, 0xBF800000, 0, 1])
+    cases.append([0xFF800000, one, 0, 0, 0, 0, 0])
     return cases
 
 

@@ -1,7 +1,5 @@
 #!/bin/bash
-# Proves each compressor against its counting identity and proves that its
-# sideways carries do not depend on its carry inputs, then repeats the proofs
-# on broken copies, which must fail on the named assertion.
+# usage: tests/fma/prove_compressors.sh
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -38,7 +36,8 @@ for kind in 4to2 5to2; do
   prove "compressor_$kind" "$here/formal" "compressor_$kind.sby" pass ""
 done
 
-# broken copies
+# a broken copy must fail on the named assertion, the lateral ones keep the
+# counting identity and let a carry input reach a sideways carry
 broken() {
   local name=$1
   local kind=$2

@@ -1,6 +1,3 @@
-// Unit bench of tsu_fma: vectors from gen_vectors.py, random stalls and gaps,
-// every result, overflow flag, early flag, tag and latency checked.
-
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>

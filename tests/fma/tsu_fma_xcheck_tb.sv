@@ -1,6 +1,3 @@
-// Four-state run: every input is unknown until rst, the valid outputs must
-// never be unknown after rst, and a short stream of vectors must come out
-// right with random stalls.
 module tsu_fma_xcheck_tb;
 
   logic        gclk;
