@@ -66,15 +66,16 @@ set ring_outputs [get_ports {ring_out_valid ring_out_write ring_out_addr[*] ring
 set_output_delay {*}$rclk_outside -max 2250 $ring_outputs
 set_output_delay {*}$rclk_outside -min 0 $ring_outputs
 
-# scan chains: 0 to 11 on gclk, 12 on rclk
+# scan chains: one on gclk for each tile, and the last on rclk
 # in func the chain pins only reach scan inputs that scan_en closes, so they get a loose share of the cycle
 if {$mode eq "shift"} {
   set scan_budget 4000
 } else {
   set scan_budget 200
 }
-for {set chain 0} {$chain < 13} {incr chain} {
-  set outside [expr {$chain < 12 ? $gclk_outside : $rclk_outside}]
+set chains [llength [get_ports {scan_in[*]}]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set outside [expr {$chain < $chains - 1 ? $gclk_outside : $rclk_outside}]
   set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]

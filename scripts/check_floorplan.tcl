@@ -330,7 +330,7 @@ proc scan_successors {net} {
   }
   return $found
 }
-set expected_chains [expr {$level eq "tile" ? {gclk 4 rclk 1} : {gclk 12 rclk 1}}]
+set expected_chains [expr {$level eq "tile" ? {gclk 4 rclk 1} : [list gclk [llength $tiles] rclk 1]}]
 set chain_count 0
 set chain_faults {}
 set visited {}

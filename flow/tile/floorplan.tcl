@@ -2,7 +2,7 @@ source flow/tile/open.tcl
 
 # outline from 70% utilization of the core, counting the scan flops and the clock tree ahead of time
 set utilization 0.70
-set die_width 101.952
+set die_width 57.024
 set margin 0.54
 
 set synthesized_cells [llength [$block getInsts]]

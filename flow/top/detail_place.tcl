@@ -6,6 +6,14 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 
+# setup repair under ideal clocks
+repair_timing -setup
+
+detailed_placement
+
+# legalization moves the repair's cells out of the crowded hub and channel, so setup is repaired once more
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -45,67 +45,93 @@ set keepout_y [expr {0.40 * $die_height}]
 set keepout [list [expr {$keepout_x - $keepout_size / 2}] [expr {$keepout_y - $keepout_size / 2}] \
                   [expr {$keepout_x + $keepout_size / 2}] [expr {$keepout_y + $keepout_size / 2}]]
 
-# tiles in columns either side of a hub band that holds the keep-out, rows in pairs whose bus edges face each other
-# across a bus channel, and pairs back to back, since no pin lies on a tile's north edge
+# tiles in two rows whose bus edges face each other across a bus channel; the north row spans the whole width,
+# and the south row leaves the hub around the keep-out, which holds all of the top's own logic
 set tile_master [[ord::get_db] findMaster tsu_tile]
 set tile_width [expr {[$tile_master getWidth] / 1000.0}]
 set tile_height [expr {[$tile_master getHeight] / 1000.0}]
 set clearance 5.0
 set column_channel 3.456
-set back_channel 0.0
-set least_bus_channel 4.32
-set band_west [expr {[lindex $keepout 0] - $clearance}]
-set band_east [expr {[lindex $keepout 2] + $clearance}]
-set west_columns [expr {int(($band_west - $margin + $column_channel) / ($tile_width + $column_channel))}]
-set east_columns [expr {int(($die_width - $margin - $band_east + $column_channel) / ($tile_width + $column_channel))}]
-set rows [expr {int(($die_height - 2 * $margin + $least_bus_channel) / ($tile_height + $least_bus_channel))}]
-set needed [expr {int(ceil([llength $tiles] / double($west_columns + $east_columns)))}]
-puts [format "floorplan: die %.3f x %.3f um, keep-out {%s}, %d west and %d east columns, %d rows" $die_width $die_height [lmap value $keepout {format %.3f $value}] $west_columns $east_columns $rows]
-if {$needed > $rows} {
-  error "floorplan: [llength $tiles] tiles of $tile_width x $tile_height um need $needed rows in [expr {$west_columns + $east_columns}] columns, and the die holds $rows"
-}
-set rows $needed
+set least_channel 4.32
+set pitch [expr {$tile_width + $column_channel}]
+set core_east [expr {$die_width - $margin}]
 
-# bus channels take the spare height up to 12 um, and the rest is a strip of top area along the north edge
-set bus_channels [expr {$rows / 2}]
-set back_channels [expr {($rows - 1) / 2}]
-set spare [expr {$die_height - 2 * $margin - $rows * $tile_height - $back_channels * $back_channel}]
-set bus_channel [expr {$bus_channels ? min(12.0, 2.16 * floor($spare / $bus_channels / 2.16)) : 0.0}]
-set north_strip [expr {$spare - $bus_channels * $bus_channel}]
-if {$bus_channels && $bus_channel < $least_bus_channel} {
-  error "floorplan: bus channels of [format %.2f $bus_channel] um leave the tiles' bus pins no room (at least $least_bus_channel)"
+# the bus channel takes the spare height up to 12 um, since the buses' repeaters stand there, and leaves the
+# least strip along the north edge, where tiles mirrored away from the keep-out bring their bus pins
+set spare [expr {$die_height - 2 * $margin - 2 * $tile_height}]
+set above_keepout [expr {[lindex $keepout 3] + $clearance - $margin - $tile_height}]
+set bus_channel [expr {min(12.0, 2.16 * floor(($spare - $least_channel) / 2.16 + 1e-6))}]
+set north_strip [expr {$spare - $bus_channel}]
+if {$bus_channel < max($least_channel, $above_keepout) - 1e-6 || $north_strip < $least_channel - 1e-6} {
+  error [format "floorplan: two rows of %.3f um tiles leave %.2f um for a bus channel of %.2f um and a north strip of at least %.2f um" $tile_height $spare $bus_channel $least_channel]
+}
+set south_y $margin
+set north_y [expr {$margin + $tile_height + $bus_channel}]
+
+# south row: tiles west of the hub from the core's west edge, tiles east of it from the clearance
+set west_limit [expr {[lindex $keepout 0] - $clearance}]
+set west_x [expr {1.728 * ceil($margin / 1.728)}]
+set west_count [expr {int(($west_limit - $west_x + $column_channel) / $pitch)}]
+set east_x [expr {1.728 * ceil(([lindex $keepout 2] + $clearance) / 1.728)}]
+set east_count [expr {int(($core_east - $east_x + $column_channel) / $pitch)}]
+
+# north row: the westmost start that leaves the fewest tiles over the keep-out, since those are mirrored away
+# from it and bring their buses round by the north strip
+set north_count [expr {int(($core_east - $margin + $column_channel) / $pitch)}]
+set north_length [expr {$north_count * $pitch - $column_channel}]
+set north_start ""
+set fewest 1e9
+for {set start $west_x} {$start + $north_length <= $core_east + 1e-6} {set start [expr {$start + 1.728}]} {
+  set over 0
+  for {set column 0} {$column < $north_count} {incr column} {
+    set x [expr {$start + $column * $pitch}]
+    if {$x < [lindex $keepout 2] && $x + $tile_width > [lindex $keepout 0]} {
+      incr over
+    }
+  }
+  if {$over < $fewest} {
+    set fewest $over
+    set north_start $start
+  }
 }
 
-set row_y {}
-set y $margin
-for {set row 0} {$row < $rows} {incr row} {
-  lappend row_y $y
-  set y [expr {$y + $tile_height + ($row % 2 == 0 ? $bus_channel : $back_channel)}]
+# sites in ring order: the south row west of the hub outward, the north row from west to east, then the south row
+# east of the hub back toward it, so that ring neighbours are floorplan neighbours
+set sites {}
+for {set column [expr {$west_count - 1}]} {$column >= 0} {incr column -1} {
+  lappend sites [list [expr {$west_x + $column * $pitch}] $south_y MX]
 }
-set column_x {}
-for {set column $west_columns} {$column > 0} {incr column -1} {
-  lappend column_x [expr {1.728 * floor(($band_west - $column * $tile_width - ($column - 1) * $column_channel) / 1.728)}]
+for {set column 0} {$column < $north_count} {incr column} {
+  set x [expr {$north_start + $column * $pitch}]
+  set over [expr {$x < [lindex $keepout 2] && $x + $tile_width > [lindex $keepout 0]}]
+  lappend sites [list $x $north_y [expr {$over ? "MX" : "R0"}]]
 }
-for {set column 0} {$column < $east_columns} {incr column} {
-  lappend column_x [expr {1.728 * ceil(($band_east + $column * ($tile_width + $column_channel)) / 1.728)}]
+for {set column [expr {$east_count - 1}]} {$column >= 0} {incr column -1} {
+  lappend sites [list [expr {$east_x + $column * $pitch}] $south_y MX]
+}
+puts [format "floorplan: die %.3f x %.3f um, keep-out {%s}, %d + %d south and %d north sites for %d tiles" $die_width $die_height [lmap value $keepout {format %.3f $value}] $west_count $east_count $north_count [llength $tiles]]
+if {[llength $sites] < [llength $tiles]} {
+  error "floorplan: [llength $tiles] tiles of $tile_width x $tile_height um, and the die holds [llength $sites] sites"
 }
 
-# ring order snakes through the columns from the south-west, so that neighbours on the ring are neighbours here
+# spare sites are the ones farthest from the hub, dropped from the ring's ends
+set hub_west [expr {$west_count ? $west_x + $west_count * $pitch - $column_channel : $margin}]
+set hub_x [expr {($hub_west + $east_x) / 2}]
+while {[llength $sites] > [llength $tiles]} {
+  set first [expr {abs([lindex $sites 0 0] - $hub_x)}]
+  set last [expr {abs([lindex $sites end 0] - $hub_x)}]
+  set sites [expr {$first > $last ? [lrange $sites 1 end] : [lrange $sites 0 end-1]}]
+}
+
 set ordered [lsort -command {apply {{a b} {
   regexp {g_tile\\?\[(\d+)\\?\]} [$a getName] -> first
   regexp {g_tile\\?\[(\d+)\\?\]} [$b getName] -> second
   expr {$first - $second}
 }}} $tiles]
-set index 0
-foreach x $column_x {
-  set column [lsearch $column_x $x]
-  for {set step 0} {$step < $rows && $index < [llength $ordered]} {incr step} {
-    set row [expr {$column % 2 ? $rows - 1 - $step : $step}]
-    set orient [expr {$row % 2 ? "R0" : "MX"}]
-    place_macro -macro_name [[lindex $ordered $index] getName] -location [list $x [lindex $row_y $row]] -orientation $orient -exact
-    [lindex $ordered $index] setPlacementStatus FIRM
-    incr index
-  }
+foreach tile $ordered site $sites {
+  lassign $site x y orient
+  place_macro -macro_name [$tile getName] -location [list $x $y] -orientation $orient -exact
+  $tile setPlacementStatus FIRM
 }
 
 # clearance from the keep-out to the nearest tile, at least 5 um
@@ -165,11 +191,13 @@ puts $report [format "core needed at %2.0f%%      %9.1f um2 with the keep-out" [
 puts $report [format "die                      %9.3f x %.3f um (%.4f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "keep-out                 {%s}" [lmap value $keepout {format %.3f $value}]]
 puts $report [format "tile                     %9.3f x %.3f um" $tile_width $tile_height]
-puts $report [format "columns                  %d west and %d east of the hub band, x {%s}" $west_columns $east_columns $column_x]
-puts $report [format "rows                     %d, y {%s}" $rows $row_y]
-puts $report [format "bus channel              %9.3f um, back channel %.3f um, column channel %.3f um" $bus_channel $back_channel $column_channel]
+puts $report [format "south row                y %.3f um, %d west and %d east of the hub, x from %.3f and %.3f um" $south_y $west_count $east_count $west_x $east_x]
+puts $report [format "north row                y %.3f um, %d tiles, x from %.3f um, %d over the keep-out" $north_y $north_count $north_start $fewest]
+puts $report [format "hub                      x %.3f to %.3f um, y %.3f to %.3f um" $hub_west $east_x $south_y [expr {$south_y + $tile_height}]]
+puts $report [format "bus channel              %9.3f um, column channel %.3f um" $bus_channel $column_channel]
 puts $report [format "north strip              %9.3f um" $north_strip]
 puts $report [format "keep-out clearance       %9.3f um to the nearest tile" $nearest]
+puts $report "tiles                    [lmap tile $ordered {format {%s %s %s} [$tile getName] [lmap value [lrange [$tile getLocation] 0 1] {format %.3f [expr {$value / 1000.0}]}] [$tile getOrient]}]"
 close $report
 
 write_db $::env(OUT_DB)

@@ -1,19 +1,19 @@
 source flow/top/open.tcl
 
-# the hub band, between the columns either side of the keep-out
-set die [$block getDieArea]
-set die_width [expr {[$die dx] / 1000.0}]
-set die_height [expr {[$die dy] / 1000.0}]
-set hub_x [expr {0.35 * $die_width}]
-set hub_y [expr {0.40 * $die_height}]
+lassign [hub_box] hub_west hub_south hub_east hub_north
+set hub_x [expr {($hub_west + $hub_east) / 2}]
+set hub_y [expr {($hub_south + $hub_north) / 2}]
 
 # input port on the north edge over the hub
 set pa_ports [lmap port [get_ports {pa_valid pa_ready pa_data[*]}] {get_full_name $port}]
-set_io_pin_constraint -pin_names $pa_ports -region [format "top:%.3f-%.3f" [expr {$hub_x - 40}] [expr {$hub_x + 40}]]
+set_io_pin_constraint -pin_names $pa_ports -region [format "top:%.3f-%.3f" $hub_west $hub_east]
 
-# scan-converter ports on the south edge in port order, centred under the hub as far as pitch allows
-set port_width 45.0
-set west_end [expr {max(5.0, $hub_x - 2 * $port_width)}]
+# scan-converter ports on the south edge in port order, centred under the hub as far as pitch allows; a port
+# takes the span that its pins fill at two tracks apart on M5 and M7
+set tech [ord::get_db_tech]
+set per_micron [expr {1000.0 / (2 * [[$tech findLayer M5] getPitch]) + 1000.0 / (2 * [[$tech findLayer M7] getPitch])}]
+set port_width [expr {ceil([llength [get_ports sconv0_*]] / $per_micron) + 2.0}]
+set west_end [expr {$hub_x - 2 * $port_width}]
 for {set port 0} {$port < 4} {incr port} {
   set names [lmap pin [get_ports "sconv${port}_*"] {get_full_name $pin}]
   set from [expr {$west_end + $port * $port_width}]

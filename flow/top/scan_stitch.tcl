@@ -45,25 +45,26 @@ foreach inst [$block getInsts] {
   dict lappend domains $source $inst
 }
 
-# top segments: the gclk flops in twelve groups of equal count from south to north, each ahead of the chain whose
-# first load lies at that rank of height, and every rclk flop ahead of chain 12
+# top segments: the gclk flops in one group of equal count for each gclk chain, from south to north, each ahead of
+# the chain whose first load lies at that rank of height, and every rclk flop ahead of the last chain
+set gclk_chains [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*}]] - 1}]
 set chain_loads {}
-for {set chain 0} {$chain < 12} {incr chain} {
+for {set chain 0} {$chain < $gclk_chains} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set first [lindex [$net getITerms] 0]
   set y [expr {$first eq "" ? 0 : [lindex [[$first getInst] getLocation] 1]}]
   lappend chain_loads [list $chain $y]
 }
 set by_height [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} [dict get $domains gclk]]
-set band [expr {int(ceil([llength $by_height] / 12.0))}]
-set chains [lrepeat 13 {}]
+set band [expr {int(ceil([llength $by_height] / double($gclk_chains)))}]
+set chains [lrepeat [expr {$gclk_chains + 1}] {}]
 set rank 0
 foreach entry [lsort -integer -index 1 $chain_loads] {
   set chain [lindex $entry 0]
   lset chains $chain [snake_order [lrange $by_height [expr {$rank * $band}] [expr {($rank + 1) * $band - 1}]]]
   incr rank
 }
-lset chains 12 [snake_order [dict get $domains rclk]]
+lset chains $gclk_chains [snake_order [dict get $domains rclk]]
 
 # a synchronizer's second stage follows its first stage, so that the first stage feeds only its own next flop
 set second_stage {}
