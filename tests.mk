@@ -18,7 +18,7 @@ bench:
 signoff-function:
 	signoff lock
 	signoff run signoff/tsu_tile.toml --only $(SIGNOFF_FUNCTION)
-	signoff run signoff/tsu_top.toml --only $(SIGNOFF_FUNCTION)
+	signoff run signoff/tsu_top.toml --only $(SIGNOFF_FUNCTION),mutants
 
 signoff-early: early-tile early-top
 
