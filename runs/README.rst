@@ -17,7 +17,15 @@ tile-4   detailed placement       +4.0           0.0     +16.3    n/r       --  
 tile-5   detailed placement      +12.0           0.0     +15.3    0.0997    --   4,856
 top-1    detailed placement   -1,130.9    -993,914.0     +20.3    n/r       --   n/r
 top-2    detailed placement   -1,126.7  -1,049,347.2     +20.3    0.0985    --   10,254
+tile-6   detailed placement       +2.2           0.0     +15.5    n/r       --   n/r
+top-3    detailed placement      +36.5           0.0     +31.6    n/r       --   n/r
 =======  ===================  ========  ============  ========  ========  ===  ==========
+
+Runs tile-6 and top-3 are the first with nine tiles: the tile at 57.024 x
+120.960 um (31,867 placed cells) and the top with a south row of four tiles
+around the hub and a north row of five (48,455 placed cells of its own).
+Their crossbar select copies per 64-bit slice and broadcast copies per three
+tiles took the top from -1,126.7 ps to +36.5 ps.
 
 Records:
 
