@@ -33,3 +33,4 @@ Records:
 - ``top_first_placement.rst``: top runs 1 and 2, the crossbar and broadcast paths.
 - ``check_floorplan_fails.rst``: the floorplan check on two bad floorplans.
 - ``early_signoff.rst``: early sign-off of both levels.
+- ``clean_checkout_ci.rst``: the landing check from a clean checkout, nine tiles.
