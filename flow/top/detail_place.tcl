@@ -6,14 +6,29 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 repair_design
 
-# setup repair under ideal clocks
-repair_timing -setup
-
+# setup repair under ideal clocks, held to the 70% that the floorplan check allows; the check counts a tile by its
+# cells, the repair by its outline
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu ** 2}]
+set outlines 0.0
+set tiles 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set outlines [expr {$outlines + [$master getWidth] * double([$master getHeight]) / $dbu ** 2}]
+    incr tiles
+  }
+}
+set top_share [expr {0.70 * ($core_area - 1600.0) - $tiles * $::env(TILE_CELL_AREA)}]
+set limit [expr {100.0 * ($outlines + $top_share) / $core_area}]
+puts [format "detail place: repair held to %.1f%% of the core, %.0f um2 for the top's own cells" $limit $top_share]
+repair_timing -setup -max_utilization $limit
 detailed_placement
 
 # legalization moves the repair's cells out of the crowded hub and channel, so setup is repaired once more
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -max_utilization $limit
 detailed_placement
 check_placement -verbose
 
