@@ -1,17 +1,17 @@
 Boiro-TSU floorplan
 ===================
 
-The die holds twelve copies of the hardened setup tile in three columns of
-four, and a hub band between the west column and the two east columns. The
-hub band holds the 40 x 40 um keep-out for the engine's thermal sensor and
-process monitor together with all of the top's own logic: input stage,
-distributor, vertex broadcast, reorder, crossbar, port stages and the top
-ring node. Tiles are never rotated. In each column the tiles stand in pairs
-whose bus edges face each other across a bus channel, and the pairs stand
-back to back.
+The die holds nine copies of the hardened setup tile in two rows. The north
+row holds five tiles across the whole width. The south row holds four, one
+west of the hub and three east of it. The hub is the gap in the south row
+around the 40 x 40 um keep-out for the engine's thermal sensor and process
+monitor, and it holds all of the top's own logic: input stage, distributor,
+vertex broadcast, reorder, crossbar, port stages and the top ring node. The
+two rows face each other across a bus channel, where the tiles' bus pins
+lie. Tiles are never rotated.
 
-The figures below come from the first synthesis of the full RTL at the slow
-corner and from the floorplan scripts (``flow/tile/floorplan.tcl`` and
+The figures below come from runs tile-6 and top-3 (``runs/README.rst``) and
+from the floorplan scripts (``flow/tile/floorplan.tcl`` and
 ``flow/top/floorplan.tcl``), which write them to
 ``build/tile/reports/floorplan.txt`` and ``build/top/reports/floorplan.txt``.
 
@@ -25,29 +25,30 @@ twin. The clock tree is taken as two levels of one BUFx4 for every twelve
 sinks.
 
 =============================  ==============
-Synthesized cells              31,101
+Synthesized cells              29,566
 Flops                          5,141
-Synthesized area               4,312.2 um2
+Synthesized area               4,189.2 um2
 Scan growth                    374.8 um2
 Clock tree growth              87.6 um2
-Cells with growth              4,774.5 um2
-Core needed at 70%             6,820.8 um2
-Die                            101.952 x 69.120 um
-Core (0.54 um margin)          100.872 x 68.040 um = 6,863.3 um2
-Utilization at the outline     69.6%
+Cells with growth              4,651.6 um2
+Core needed at 70%             6,645.1 um2
+Die                            57.024 x 120.960 um
+Core (0.54 um margin)          55.944 x 119.880 um = 6,706.6 um2
+Utilization at the outline     69.4%
 =============================  ==============
 
 The die's edges lie on a grid of 1.728 um by 2.16 um, on which the tracks of
 M2 to M7 repeat, so that mirrored copies keep the top's tracks. The width is
-the free parameter. It is set to 101.952 um by the top's arrangement below,
+the free parameter. It is set to 57.024 um by the top's arrangement below,
 and the height then follows from the area and is rounded up to the grid,
-which is why the outline sits at 69.6% rather than 70%.
+which is why the outline sits at 69.4% rather than 70%.
 
 The tile routes on M2 to M5. Rails run on M1 and M2, and straps of 0.12 um
 at a pitch of 5.4 um on M5 are also the tile's supply pins. The 826 pins of
 the vertex bus, the result bus, ``tile_credit``, ``res_pop`` and
-``cfg_quiesce`` lie on M3 and M5 along the south edge. Clocks, resets, scan,
-ring and ``tile_id`` lie on M4 along the west edge.
+``cfg_quiesce`` lie on M3 and M5 along the south edge, two tracks apart,
+where about 1,300 fit. Clocks, resets, scan, ring and ``tile_id`` lie on M4
+along the west edge.
 
 Top
 ---
@@ -56,14 +57,15 @@ The die is a rectangle of 1.25:1. Its core comes from 60% utilization,
 counted as every standard cell in the die over the core less the keep-out:
 
 =============================  ==============
-Top's synthesized area         4,742.2 um2 (8,412 flops)
-Top's scan growth              613.2 um2
-Top's clock tree growth        143.1 um2
-Tiles' cells with growth       12 x 4,774.5 um2
-All cells                      62,792.5 um2
-Core needed at 60%             106,254.1 um2 with the keep-out
-Die (1.08 um margin)           368.064 x 293.760 um (1.2529:1)
-Keep-out                       108.822 to 148.822 um in x, 97.504 to 137.504 um in y
+Top's synthesized area         4,697.9 um2 (9,285 flops)
+Top's scan growth              676.9 um2
+Top's clock tree growth        158.0 um2
+Tiles' cells with growth       9 x 4,651.6 um2
+All cells                      47,397.1 um2
+Core needed at 60%             80,595.2 um2 with the keep-out
+Die (1.08 um margin)           321.408 x 257.040 um (1.2504:1)
+Core                           319.248 x 254.880 um = 81,369.9 um2
+Keep-out                       92.493 to 132.493 um in x, 82.816 to 122.816 um in y
 =============================  ==============
 
 The keep-out is centred 35% of the width from the west edge and 40% of the
@@ -73,69 +75,103 @@ obstruction on M1 to M5. Rows that cross it are cut, so no rail enters it.
 Choice of the arrangement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With both utilizations fixed, the tiles take about 80% of the die, and only
-about 20% is left for the top's logic, the channels and the space that the
-keep-out and its 5 um clearance take from the tile grid. An arrangement fits
-when that space is spent in one piece.
+With both utilizations fixed, the nine tile outlines take 62,078.6 um2, or
+78% of the core less the keep-out. The rest must hold the hub, the channels
+and the 5 um clearance around the keep-out, whose clear zone runs from
+87.493 to 137.493 um in x and from 77.816 to 127.816 um in y.
 
-The plan's grid of five columns and three rows with a three-site hub does
-not fit. Five columns leave a tile at most (368.064 - 2.16 - 4 x 3.456) / 5 =
-70.4 um wide, so a tile of 6,821 um2 of core is about 97 um tall, and the
-keep-out's south edge at 97.5 um lies below the top of the south row.
+The plan's form, with the hub in the middle one of three rows, does not fit.
+Three rows of tiles need two bus channels of at least 4.32 um, so a tile is
+at most (254.88 - 2 x 4.32) / 3 = 82.08 um tall and then 84.672 um wide, three
+to a row. The clear zone crosses the south and the middle row, which hold one
+tile west of it and two east of it, and the north row holds three. Those are
+nine sites, but the north tile above the hub would face the keep-out with its
+bus edge, and the three rows leave no height for a strip along the north edge
+to which it could be mirrored.
 
-Four columns and three rows with the hub as a band above the south row do
-not fit either. The band must reach 5 um past the keep-out's north edge, to
-142.5 um, which leaves 150.2 um for two tile rows and a channel above it.
-A tile is then at most about 74 um tall and, in four columns, 88.9 um wide,
-about 6,400 um2 of core against the 6,821 um2 needed.
+Two rows fit. The south row is cut by the clear zone, and a tile east of it
+starts at 138.240 um on the grid. Three tiles between there and the core's
+east edge at 320.328 um, with two column channels of 3.456 um, are at most
+58.39 um wide, which gives 57.024 um on the grid. A tile of 58.752 um would
+leave room for only two, and eight tiles in all. One tile fits west of the
+clear zone, five fit across the north row (298.944 um of 319.248 um), and
+the tile height from its area is 120.960 um. The two rows take 241.92 um of
+the 254.88 um core height. The 12.96 um left give a bus channel of 8.64 um,
+where the buses' repeaters stand, and a north strip of 4.32 um.
 
-A band that runs north to south through the keep-out fits. Its west edge
-lies 5 um west of the keep-out, at 103.822 um, which sets the width of the
-west column and so of the tile: 101.952 um, placed at x = 1.728 um. The two
-east columns start 5 um east of the keep-out (155.52 um and 260.928 um,
-3.456 um apart) and end at 362.88 um. Four tile rows of 69.12 um take
-276.48 um of the 291.6 um core height. The 15.12 um that remain give two bus
-channels of 6.48 um and a north strip of 2.16 um.
+The north row starts at the westmost grid point that leaves one tile over the
+keep-out. That tile is mirrored so that its bus edge faces the north strip,
+and the others face the bus channel.
 
 =============================  ==============
-Columns                        1 west and 2 east of the hub band
-Column x                       1.728, 155.520, 260.928 um
-Rows                           4, at y = 1.08, 76.68, 145.80, 221.40 um
-Orientation by row             MX, R0, MX, R0 from the south
-Bus channel                    6.48 um (two)
-Back channel                   0 um (rows abut back to back)
+South row                      y = 1.080 um, tiles at x = 1.728, 138.240, 198.720, 259.200 um, MX
+North row                      y = 130.680 um, tiles at x = 12.096, 72.576, 133.056, 193.536, 254.016 um, R0
+Tile over the keep-out         x = 72.576 um, MX, bus edge on the north strip
+Bus channel                    8.64 um
 Column channel                 3.456 um
-North strip                    2.16 um
-Keep-out clearance             5.142 um to the nearest tile
-Hub band                       51.84 x 291.6 um, 15,100 um2 with the keep-out
+North strip                    4.32 um
+Keep-out clearance             5.747 um to the nearest tile (7.864 um to the north row)
+Hub                            58.752 to 138.240 um in x, 1.080 to 122.040 um in y, 8,014.9 um2 without the keep-out
 =============================  ==============
 
 The floorplan script computes the clearance from the placed tiles and stops
-below 5 um, and it stops when the bus channels would fall under 4.32 um. At
-these areas 6.48 um of height is left above that least channel, less than one
-more 2.16 um step in the height of each of the four rows.
+below 5 um. It also stops when the two rows leave less than 4.32 um for the
+bus channel or the north strip, or when the rows hold fewer sites than there
+are tiles.
 
-Ring order runs from the south-west tile north through the west column, south
-through the middle column and north through the east column, so that ring
-neighbours are floorplan neighbours. Scan chain k threads tile k.
+Ring order runs from the south row's west tile (tile 0) through the north row
+from west to east (tiles 1 to 5) and back through the south row from east to
+west (tiles 6 to 8), so that ring neighbours are floorplan neighbours and the
+ring ends beside the hub. The second broadcast stage has one copy for each
+three tiles in that order: one for the west tiles and the mirrored tile over
+the keep-out, one for the north row's east tiles and one for the south row's
+east tiles. Scan chain k threads tile k.
+
+Inside the hub
+~~~~~~~~~~~~~~
+
+Global placement takes the hub's logic in groups, each held to a region, and
+the regions are taken off again before legalization, because the legalizer
+keeps every other cell out of a region and the repair buffers of the hub's
+nets would then find no room. A group holds its registers and clock gates by
+name, and the logic between them and other registers, blocks or pins on
+either side. Logic next to several groups goes with the core group.
+
+============  =================================================  ==========================
+Group         Contents                                           Region
+============  =================================================  ==========================
+port0..port3  output and skid registers, clock gates, the        a quarter of the hub's width
+              crossbar's select copies, the output inverters     each, under the port's pins,
+                                                                 up to 51.84 um
+core          reorder, input stage, distributor, first           the hub above the ports and
+              broadcast stage, the west tiles' broadcast copy,   west of the keep-out
+              and the crossbar's gates
+channel       the east tiles' broadcast copies                   the bus channel east of the hub
+============  =================================================  ==========================
+
+The crossbar's gates fall to the core because each port's ``room`` signal
+joins the port's logic to the reorder's. The regions of run top-3 held
+494.6 um2 of cells in each port region of 1,008.7 um2, 2,943.0 um2 in the
+core's 3,785.7 um2 and 334.6 um2 in the channel's 1,573.2 um2.
 
 Pins
 ~~~~
 
-``pa_*`` lie on the north edge over the hub band, on M5 and M7.
-``sconv0`` to ``sconv3`` lie on the south edge in port order, each in a
-45 um span centred under the hub band. The clocks enter on the west edge at
-the keep-out's height, and resets, scan and ring pins take the rest of the
-west edge, on M4 and M6.
+``pa_*`` lie on the north edge over the hub, on M5 and M7. ``sconv0`` to
+``sconv3`` lie on the south edge in port order, each in a span of 25 um
+(409 pins two tracks apart on M5 and M7) centred under the hub, from 48.5 to
+148.5 um. The clocks enter on the west edge at the hub's middle height, and
+resets, scan and ring pins take the rest of the west edge, on M4 and M6.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The top routes signals on M2 to M7 and crosses the tiles on M6 and M7. Its
-own cells have rails on M1 and M2 and straps on M5. A mesh of 1.6 um straps
-at a pitch of 21.6 um on M8 and M9 carries the supply, the M9 straps are the
-top's supply pins, and each tile joins the mesh by via stacks from M8 down to
-its M5 straps.
+The top routes signals on M2 to M7 and crosses the tiles on M6 and M7.
+Placement estimates every signal wire with the resistance and capacitance of
+M6 and M7, where the buses run. Its own cells have rails on M1 and M2 and
+straps on M5. A mesh of 1.6 um straps at a pitch of 21.6 um on M8 and M9
+carries the supply, the M9 straps are the top's supply pins, and each tile
+joins the mesh by via stacks from M8 down to its M5 straps.
 
 Scan
 ----
@@ -147,10 +183,10 @@ location. A chain never mixes ``gclk`` and ``rclk`` flops. The tile has four
 chain, each a snake through strips of about 4 um from west to east and back,
 so that it ends near the west pins. A synchronizer's second stage always
 follows its first stage, so no chain ends on a first stage. At the top, the
-``gclk`` flops form twelve segments, each ahead of one of the tile chains, and
-every ``rclk`` flop goes ahead of chain 12. ``scan_en`` reaches its loads
-through a tree of one BUFx4 for each 10 um square of loads and one BUFx8 for
-each 40 um square of those.
+``gclk`` flops form nine segments of about 1,003 flops, each ahead of one of
+the tile chains, and the 265 ``rclk`` flops go ahead of chain 9.
+``scan_en`` reaches its loads through a tree of one BUFx4 for each 10 um
+square of loads and one BUFx8 for each 40 um square of those.
 
 Check
 -----
@@ -160,16 +196,16 @@ fails on any miss: utilization, the keep-out's place, cells, obstructions and
 M1 to M5 wires inside it, its clearance to every tile, plain channels of at
 most 12 um, pin sides and the scan-converter port order, tile orientations
 and bus edges facing the keep-out, chains traced from ``scan_in`` to
-``scan_out`` by clock domain, and routing layers in the flow and in the
-wires. Its failures on scratch floorplans are recorded in
-``runs/check_floorplan_fails.rst``.
+``scan_out`` by clock domain (one ``gclk`` chain for each tile), and routing
+layers in the flow and in the wires. Its failures on scratch floorplans are
+recorded in ``runs/check_floorplan_fails.rst``.
 
 Open points
 -----------
 
-The placed top misses setup by far: 1,127 ps on the crossbar select, about 830 ps
-from a tile's result register to a port register, and 675 ps from the second
-broadcast stage to a tile's vertex pins, with the logic of the hub spread
-along the 292 um band. The plan's budget of about 450 ps for the crossbar path
-assumes a compact hub, and in the band arrangement the longest result wire,
-from the north-east tile to a south port, is about 400 um.
+Placement meets setup at SS with the M6 and M7 estimate. Timed with the
+platform's average wire instead, the same placement misses by 58.1 ps on the
+crossbar, so global routing must keep the long buses on M6 and M7. The bus
+channel carries the bus pins of eight tiles (826 on each edge) together with
+the repeaters of the buses, and the north strip carries the mirrored tile's
+bus pins under the input pins. Neither has been routed yet.
