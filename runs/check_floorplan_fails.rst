@@ -2,44 +2,58 @@ Floorplan check on bad floorplans
 =================================
 
 ``scripts/check_floorplan.tcl`` was run on placed top databases built from
-scratch copies of ``flow/top/floorplan.tcl`` with one floorplan variable
-changed, to see it fail. The copies and their databases lay under the build
-folder only. Both ran on an early stand-in tile of the same ports (12,500
-cells) with the top's first RTL, and at 52% top utilization, since that
-stand-in did not fit at 60%.
+scratch copies of the committed flow with one thing changed, to see it fail.
+The copies and their databases lay under the build folder only, and each
+used the tile of run tile-6 and the nine-tile floorplan of
+``doc/floorplan.rst``. The committed flow itself gives
+``FLOORPLAN CHECK PASS`` at both levels.
 
 Clearance cut to 2 um
 ---------------------
 
-``set clearance 2.0`` in place of 5.0 moves the west column and the east
-columns toward the keep-out. Before the floorplan script had its own guard,
-the flow placed the design and the check failed on that item alone::
+``set clearance 2.0`` in place of 5.0 in ``flow/top/floorplan.tcl`` lets the
+south row's east tiles start at 134.784 um, 2.29 um from the keep-out. The
+floorplan script stops on its own guard::
 
-  FAIL keepout_gap    nearest tile 2.38 um from the keep-out (at least 5)
+  Error: floorplan.tcl, 148 floorplan: the nearest tile lies 2.291 um from the keep-out, under 5 um
+
+With that guard taken out as well, the flow places the design and the check
+fails on that item alone::
+
+  FAIL keepout_gap    nearest tile 2.29 um from the keep-out (at least 5)
   FLOORPLAN CHECK FAIL (1)
 
-exit status 1. With the guard, the floorplan script itself stops::
+exit status 1 from the check, 2 from make.
 
-  floorplan: nearest tile 2.378 um from the keep-out
-  Error: floorplan.tcl, 122 floorplan: the nearest tile lies 2.378 um from the keep-out, under 5 um
-
-Keep-out moved to 37% of the width
+Keep-out moved to 34% of the width
 ----------------------------------
 
-``set keepout_x [expr {0.37 * $die_width}]`` builds a floorplan that is
-consistent in itself (5.384 um from the keep-out to the nearest tile) but
-puts the keep-out away from the chip's sensor grid. The check measures
-against 35% and 40% of the die and fails on four items::
+``set keepout_x [expr {0.34 * $die_width}]`` builds a floorplan that is
+consistent in itself (the tiles keep 5 um from the moved keep-out) but puts
+the keep-out away from the chip's sensor grid. The check measures against
+35% and 40% of the die and fails on five items::
 
-  FAIL keepout_place  placement blockage at {84.216 69.856 124.216 109.856}, expected {78.58 69.86 118.58 109.86}
-  FAIL keepout_cells  1106 instances inside PHY_EDGE_ROW_250_west_2_2_Left_3689 ...
-  FAIL keepout_wires  448 supply or signal shapes on M1 to M5 inside the keep-out
-  FAIL keepout_gap    nearest tile 0.82 um from the keep-out (at least 5)
-  FLOORPLAN CHECK FAIL (4)
+  FAIL keepout_place  placement blockage at {89.279 82.816 129.279 122.816}, expected {92.49 82.82 132.49 122.82}
+  FAIL keepout_cells  1173 instances inside PHY_EDGE_ROW_302_east_1_1_Left_2800 ...
+  FAIL keepout_wires  446 supply or signal shapes on M1 to M5 inside the keep-out
+  FAIL keepout_gap    nearest tile 2.29 um from the keep-out (at least 5)
+  FAIL bus_edges      tiles whose bus edge faces the keep-out: {{g_tile\[3\].u_tile}}
+  FLOORPLAN CHECK FAIL (5)
 
-exit status 1.
+At 37% of the width the floorplan script already stops, since the south row
+then holds only two tiles east of the hub::
 
-The same script passes on the committed flow's tile and top
-(``FLOORPLAN CHECK PASS``). Not tried: a bad input for the scan items, whose
-chain tracing was first seen to fail on the real tile after setup repair put
-inverters on the chain (fixed in the script, which now follows them).
+  Error: floorplan.tcl, 115 floorplan: 9 tiles of 57.024 x 120.96 um, and the die holds 8 sites
+
+A chain that mixes clocks
+-------------------------
+
+A copy of ``flow/top/scan_stitch.tcl`` puts the top's ``rclk`` flops ahead of
+chain 0 instead of the last chain. The check traces chain 0 through flops of
+both clocks::
+
+  FAIL scan_chains    chains by clock {gclk 8 rclk 1}, expected {gclk 9 rclk 1}, 0 scan flops outside every chain {chain 0 mixes or lacks clocks: gclk rclk}
+  FLOORPLAN CHECK FAIL (1)
+
+The scan items were first seen to fail on the real tile, after setup repair
+put inverters on a chain, which the script now follows.

@@ -26,6 +26,8 @@ tile                  SIGNOFF PARTIAL  lock, placement (taps), exceptions, const
                                        (19), sdc (21); 21,120 timed ends
 top                   SIGNOFF PARTIAL  lock, placement (taps), exceptions, constrained
                                        (19), sdc (21); 48,248 timed ends
+top, nine tiles       SIGNOFF PARTIAL  the same items on run top-3, with the scan chain
+                                       budgets found by port count; 49,020 timed ends
 ====================  ===============  ================================================
 
 Not judged here: slack, crossings, clocks and all that needs routing.

@@ -39,6 +39,14 @@ stage, which took most of the failing ends. Run 4 widened the tile to
 shortened the tall operand columns of the fused unit. Run 5 is the same flow
 on a later RTL with the tile's one crossing constrained alone.
 
+With nine tiles the top's arrangement sets the tile's width to 57.024 um
+(``doc/floorplan.rst``), under 56% of the width of runs 4 and 5, so the tile
+stands 2.1 times as tall as it is wide. Run 6a placed the netlist of that day
+(30,059 cells) at 57.024 x 123.120 um, where it gave +7.6 ps against +8.7 ps
+at the old width of 101.952 um, so the narrow outline costs about 1 ps. Run 6
+placed the fused unit as committed after its rework (29,566 cells) at
+57.024 x 120.960 um.
+
 ===  =========================================  ========  ===========  ========
 Run  Change                                     WNS (ps)  TNS (ps)     Hold WNS
 ===  =========================================  ========  ===========  ========
@@ -47,6 +55,8 @@ Run  Change                                     WNS (ps)  TNS (ps)     Hold WNS
 3    setup repair after placement                 -35.8        -513.9    +13.7
 4    tile 101.952 x 69.12 um                       +4.0           0.0    +16.3
 5    later RTL, tile SDC crossing alone           +12.0           0.0    +15.3
+6a   tile 57.024 x 123.120 um for nine tiles       +7.6           0.0    +16.3
+6    nine-tile fused unit, 57.024 x 120.960 um     +2.2           0.0    +15.5
 ===  =========================================  ========  ===========  ========
 
 Not checked: the clock tree, routing and extraction, which come after these
