@@ -18,10 +18,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# members of each group by name, then the logic that feeds them alone
+# placement groups: registers and clock gates by name, then the logic around them
 proc sequential {inst} {
   regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]
 }
+
 # the logic between a group's registers and other registers, blocks or pins, on both sides
 proc near_logic {members} {
   set found {}
