@@ -71,6 +71,34 @@ $(eval $(call layout_stage,tile,scan_stitch,global_place.odb))
 $(eval $(call layout_stage,tile,detail_place,scan_stitch.odb))
 place-tile: build/tile/detail_place.odb
 
+# tile: clock trees and routing, timed at the slow and fast corners with propagated clocks
+define clocked_stage
+build/$(1)/stamps/$(2).sum: build/$(1)/$(3) flow/$(1)/$(2).tcl flow/$(1)/open_clocked.tcl constraints/tsu_$(1).sdc $(if $(filter top,$(1)),$$(TILE_VIEWS)) FORCE
+	$$(stamp)
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@$(if $(filter top,$(1)),$$(TOP_BLOCK_ENV)) IN_DB=build/$(1)/$(3) OUT_DB=$$@ OUT_DEF=build/$(1)/$(2).def \
+	  REPORTS=build/$(1)/reports $$(PNR) $$(PNR_LOG) build/$(1)/logs/$(2).log flow/$(1)/$(2).tcl > /dev/null \
+	  || { tail -30 build/$(1)/logs/$(2).log; exit 1; }
+endef
+$(eval $(call clocked_stage,tile,cts,detail_place.odb))
+$(eval $(call clocked_stage,tile,global_route,cts.odb))
+$(eval $(call clocked_stage,tile,detail_route,global_route.odb))
+route-tile: build/tile/detail_route.odb
+
+# tile: the routed database, its DEF and its GDS, for sign-off and for the top
+KLAYOUT ?= klayout
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+build/tile/final.odb: build/tile/detail_route.odb
+	@cp build/tile/detail_route.def build/tile/final.def
+	@cp build/tile/detail_route.odb $@
+build/tile/final.gds: build/tile/final.odb flow/common/stream_gds.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/stream_gds.py -rd in_def=build/tile/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ \
+	  > build/tile/logs/gds.log 2>&1 || { tail -5 build/tile/logs/gds.log; exit 1; }
+	@tail -1 build/tile/logs/gds.log
+gds-tile: build/tile/final.gds
+
 # tile: placed timing at SS, from the DEF in OpenROAD
 report-tile: build/tile/reports/placed_summary.txt
 build/tile/stamps/report.sum: build/tile/detail_place.odb flow/tile/report_placed.tcl constraints/tsu_tile.sdc FORCE
@@ -90,17 +118,17 @@ build/tile/reports/check_floorplan.txt: build/tile/stamps/check.sum
 	@CHECK_LEVEL=tile CHECK_DEF=build/tile/detail_place.def CHECK_FIGURES=build/tile/reports/cell_area.txt \
 	  $(TIMER) scripts/check_floorplan.tcl > $@.log 2>&1; status=$$?; grep -E "^(PASS|FAIL|     chain|FLOORPLAN)" $@.log > $@; cat $@; exit $$status
 
-# tile views for the top, one corner a session, from constraints without input drivers
+# tile views for the top from the routed tile, one corner a session, from constraints without input drivers
 views-tile: build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib build/tile/views/tsu_tile_TT.lib build/tile/views/tsu_tile_FF.lib
-build/tile/stamps/views.sum: build/tile/detail_place.odb flow/tile/views.tcl constraints/tsu_tile.sdc FORCE
+build/tile/stamps/views.sum: build/tile/final.odb flow/tile/views.tcl constraints/tsu_tile.sdc FORCE
 	$(stamp)
 build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib: build/tile/stamps/views.sum
 	@mkdir -p build/tile/views
-	@TSU_VIEWS=1 VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" IN_DB=build/tile/detail_place.odb OUT_LIB=build/tile/views/tsu_tile_SS.lib \
+	@TSU_VIEWS=1 VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" IN_DB=build/tile/final.odb OUT_LIB=build/tile/views/tsu_tile_SS.lib \
 	  OUT_LEF=build/tile/views/tsu_tile.lef $(PNR) $(PNR_LOG) build/tile/logs/views_SS.log flow/tile/views.tcl > /dev/null
 build/tile/views/tsu_tile_%.lib: build/tile/stamps/views.sum
 	@mkdir -p build/tile/views
-	@TSU_VIEWS=1 VIEW_CORNER=$* VIEW_LIBS="$($*_LIBS)" IN_DB=build/tile/detail_place.odb OUT_LIB=$@ \
+	@TSU_VIEWS=1 VIEW_CORNER=$* VIEW_LIBS="$($*_LIBS)" IN_DB=build/tile/final.odb OUT_LIB=$@ \
 	  $(PNR) $(PNR_LOG) build/tile/logs/views_$*.log flow/tile/views.tcl > /dev/null
 
 # top: synthesis with the tile's slow view

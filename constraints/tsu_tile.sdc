@@ -42,14 +42,20 @@ set rclk_outside [at_mean_arrival rclk]
 
 # vertex bus, result bus and handshakes on gclk
 # the vertex bus comes from a broadcast register in the top, so the tile keeps 173 ps for its capture path
-set gclk_inputs [get_ports {vtx_data[*] vtx_seq[*] vtx_load res_pop cfg_quiesce rst_n}]
+set gclk_inputs [get_ports {vtx_data[*] vtx_seq[*] rst_n}]
 set_input_delay {*}$gclk_outside -max 500 $gclk_inputs
 set_input_delay {*}$gclk_outside -min 0 $gclk_inputs
 
-# the result register feeds the crossbar and the port register in one cycle, so the tile keeps 133 ps, enough
-# for its clock-to-output, an inverter and the port buffer
+# these three enable clock gates, whose clock pins sit about 130 ps ahead of the registers in the tree,
+# so the top drives them with 120 ps less than the vertex bus
+set gate_inputs [get_ports {vtx_load res_pop cfg_quiesce}]
+set_input_delay {*}$gclk_outside -max 380 $gate_inputs
+set_input_delay {*}$gclk_outside -min 0 $gate_inputs
+
+# the result register feeds the crossbar and the port register in one cycle, so the tile keeps 174 ps, enough
+# for its clock-to-output, an inverter, the port buffer and the result registers' place late in the tree
 set gclk_outputs [get_ports {res_valid res_data[*] res_ports[*] res_seq[*] tile_credit}]
-set_output_delay {*}$gclk_outside -max 540 $gclk_outputs
+set_output_delay {*}$gclk_outside -max 520 $gclk_outputs
 set_output_delay {*}$gclk_outside -min 0 $gclk_outputs
 
 # register ring on rclk

@@ -1,0 +1,19 @@
+# slow corner for setup and fast corner for hold, each in its own liberty set
+define_corners slow fast
+foreach lib $::env(SS_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FF_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(IN_DB)
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc constraints/tsu_tile.sdc
+set_propagated_clock [all_clocks]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE)
