@@ -1,5 +1,6 @@
 include tools/flow.mk
 include tests.mk
+include tools/equiv.mk
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -73,7 +74,8 @@ place-tile: build/tile/detail_place.odb
 
 # tile: clock trees and routing, timed at the slow and fast corners with propagated clocks
 define clocked_stage
-build/$(1)/stamps/$(2).sum: build/$(1)/$(3) flow/$(1)/$(2).tcl flow/$(1)/open_clocked.tcl constraints/tsu_$(1).sdc $(if $(filter top,$(1)),$$(TILE_VIEWS)) FORCE
+build/$(1)/stamps/$(2).sum: build/$(1)/$(3) flow/$(1)/$(2).tcl flow/$(1)/open_clocked.tcl $(wildcard flow/common/*.tcl) constraints/tsu_$(1).sdc \
+  $(if $(filter top,$(1)),$$(TILE_VIEWS) $$(TILE_FAST_VIEW)) FORCE
 	$$(stamp)
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sum
 	@mkdir -p build/$(1)/logs build/$(1)/reports
@@ -84,7 +86,7 @@ endef
 $(eval $(call clocked_stage,tile,cts,detail_place.odb))
 $(eval $(call clocked_stage,tile,global_route,cts.odb))
 $(eval $(call clocked_stage,tile,detail_route,global_route.odb))
-route-tile: build/tile/detail_route.odb
+route-tile: build/tile/final.odb
 
 # tile: the routed database, its DEF and its GDS, for sign-off and for the top
 KLAYOUT ?= klayout
@@ -133,7 +135,8 @@ build/tile/views/tsu_tile_%.lib: build/tile/stamps/views.sum
 
 # top: synthesis with the tile's slow view
 TILE_VIEWS := build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib
-TOP_BLOCK_ENV = TILE_LEF=build/tile/views/tsu_tile.lef TILE_LIB=build/tile/views/tsu_tile_SS.lib \
+TILE_FAST_VIEW := build/tile/views/tsu_tile_FF.lib
+TOP_BLOCK_ENV = TILE_LEF=build/tile/views/tsu_tile.lef TILE_LIB=build/tile/views/tsu_tile_SS.lib TILE_LIB_FAST=$(TILE_FAST_VIEW) \
   TILE_CELL_AREA=$$(awk '/cells with growth/ {print $$4}' build/tile/reports/floorplan.txt)
 synth-top: build/top/synth.v
 build/top/stamps/synth.sum: STAMP_SETTINGS = $(DONT_USE) $(SS_LIBS)
@@ -155,6 +158,23 @@ $(eval $(call layout_stage,top,global_place,scan_swap.odb))
 $(eval $(call layout_stage,top,scan_stitch,global_place.odb))
 $(eval $(call layout_stage,top,detail_place,scan_stitch.odb))
 place-top: build/top/detail_place.odb
+
+# top: clock trees and routing
+$(eval $(call clocked_stage,top,cts,detail_place.odb))
+$(eval $(call clocked_stage,top,global_route,cts.odb))
+$(eval $(call clocked_stage,top,detail_route,global_route.odb))
+route-top: build/top/final.odb
+
+# top: the routed database, its DEF and its GDS with the tile's layout in each tile
+build/top/final.odb: build/top/detail_route.odb
+	@cp build/top/detail_route.def build/top/final.def
+	@cp build/top/detail_route.odb $@
+build/top/final.gds: build/top/final.odb build/tile/final.gds flow/common/stream_gds.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/stream_gds.py -rd in_def=build/top/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) build/tile/views/tsu_tile.lef" -rd gds="build/tile/final.gds $(CELL_GDS)" \
+	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > build/top/logs/gds.log 2>&1 || { tail -5 build/top/logs/gds.log; exit 1; }
+	@tail -1 build/top/logs/gds.log
+gds-top: build/top/final.gds
 
 # top: placed timing and the floorplan and scan check
 report-top: build/top/reports/placed_summary.txt

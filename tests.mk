@@ -3,7 +3,7 @@
 SIGNOFF_FUNCTION := lock,design,bench
 FMA_RANDOM ?= 200000
 
-.PHONY: test test-model test-fma bench signoff-function signoff-early ci
+.PHONY: test test-model test-fma bench signoff-function signoff-early signoff-layout ci
 
 test-model:
 	python3 tests/model/test_model.py
@@ -22,7 +22,15 @@ signoff-function:
 
 signoff-early: early-tile early-top
 
+# the routed layout of each level against constraints, supplies, routing rules and slack; a miss fails unless
+# signoff/pending lists it
+SIGNOFF_LAYOUT := constrained,sdc,grid,routing,slack
+signoff-layout: build/tile/final.odb build/top/final.odb
+	signoff run signoff/tsu_tile.toml --only $(SIGNOFF_LAYOUT) -j $(THREADS) --out build/signoff/layout_tile
+	signoff run signoff/tsu_top.toml --only $(SIGNOFF_LAYOUT) -j $(THREADS) --out build/signoff/layout_top
+
 test: test-model test-fma
 
-# the whole landing check: own tests, sign-off of function, the flow at full size as far as it goes, early sign-off and the floorplan check
-ci: test signoff-function tile views-tile top signoff-early
+# the whole landing check: own tests, sign-off of function, the flow at full size through detailed routing at both
+# levels, the floorplan check, equivalence of the routed netlists with the RTL, and sign-off of the routed layouts
+ci: test signoff-function tile route-tile views-tile top route-top equiv signoff-early signoff-layout

@@ -81,3 +81,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# configuration commit: staging (rclk) to active (gclk); the active registers load only in the cfg_quiesce cycle,
+# which the top raises after synchronizing the commit request, while no staging write is accepted
+[[crossing]]
+scheme = "static"
+from = ["u_ring_node.g_staging_word[*].value", "u_ring_node.staging_tile_size", "u_ring_node.staging_tile_port", "u_ring_node.staging_cull_mode"]
+to = ["u_ring_node.active_word", "u_ring_node.active_tile_size", "u_ring_node.active_tile_port", "u_ring_node.active_cull_mode"]
+reason = "staging holds still from the commit request to cfg_ack, and the bounded path keeps every bit within one gclk period; the bench's ring and commit runs switch configurations in traffic"

@@ -102,14 +102,27 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set tied [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous
-  if {$tied ne "NULL"} {
+  # synthesis ties the port low through a tie cell or a buffer of a constant net; the cell goes with the net,
+  # and so does a tie cell that then drives nothing
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     foreach iterm [$tied getITerms] {
-      set tie [$iterm getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set inputs [lmap pin [$driver getITerms] {if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {$pin getNet} else continue}]
+      odb::dbInst_destroy $driver
+      foreach constant $inputs {
+        set loads [lmap pin [$constant getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
+        if {[llength $loads] == 0 && [llength [$constant getBTerms]] == 0} {
+          foreach pin [$constant getITerms] {
+            odb::dbInst_destroy [$pin getInst]
+          }
+          odb::dbNet_destroy $constant
+        }
       }
     }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
+    if {[llength [$tied getITerms]] == 0} {
       odb::dbNet_destroy $tied
     }
   }

@@ -1,0 +1,41 @@
+define_corners slow fast
+foreach lib $::env(SS_LIBS) {
+  read_liberty -corner slow $lib
+}
+read_liberty -corner slow $::env(TILE_LIB)
+foreach lib $::env(FF_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_liberty -corner fast $::env(TILE_LIB_FAST)
+read_db $::env(IN_DB)
+read_sdc constraints/tsu_top.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -signal -layers {M6 M7}
+set_dont_use $::env(DONT_USE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# one tree per clock over the hub and the nine tile clock pins; the tiles' views give their own insertion
+# delay, so the tree reaches each tile pin that much ahead of the top's registers
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+  -max_slew 45 -max_skew 20
+report_clock_skew > $::env(REPORTS)/cts_skew.txt
+
+set ::clock_tree_built 1
+read_sdc constraints/tsu_top.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max > $::env(REPORTS)/cts_slack.txt
+report_worst_slack -min >> $::env(REPORTS)/cts_slack.txt
+report_tns >> $::env(REPORTS)/cts_slack.txt
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
