@@ -86,20 +86,33 @@ endef
 $(eval $(call clocked_stage,tile,cts,detail_place.odb))
 $(eval $(call clocked_stage,tile,global_route,cts.odb))
 $(eval $(call clocked_stage,tile,detail_route,global_route.odb))
+$(eval $(call clocked_stage,tile,eco,detail_route.odb))
 route-tile: build/tile/final.odb
 
 # tile: the routed database, its DEF and its GDS, for sign-off and for the top
 KLAYOUT ?= klayout
 CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-build/tile/final.odb: build/tile/detail_route.odb
-	@cp build/tile/detail_route.def build/tile/final.def
-	@cp build/tile/detail_route.odb $@
+build/tile/final.odb: build/tile/eco.odb
+	@cp build/tile/eco.def build/tile/final.def
+	@cp build/tile/eco.odb $@
 build/tile/final.gds: build/tile/final.odb flow/common/stream_gds.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/stream_gds.py -rd in_def=build/tile/final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ \
 	  > build/tile/logs/gds.log 2>&1 || { tail -5 build/tile/logs/gds.log; exit 1; }
 	@tail -1 build/tile/logs/gds.log
 gds-tile: build/tile/final.gds
+
+# routed timing at both corners with extracted wires
+define routed_report
+build/$(1)/reports/routed_summary.txt: build/$(1)/final.odb flow/$(1)/report_routed.tcl flow/common/report_routed.tcl
+	@$(if $(filter top,$(1)),$$(TOP_BLOCK_ENV)) IN_DB=build/$(1)/final.odb REPORTS=build/$(1)/reports \
+	  $$(PNR) $$(PNR_LOG) build/$(1)/logs/report_routed.log flow/$(1)/report_routed.tcl > /dev/null
+	@cat $$@
+endef
+$(eval $(call routed_report,tile))
+$(eval $(call routed_report,top))
+routed-report-tile: build/tile/reports/routed_summary.txt
+routed-report-top: build/top/reports/routed_summary.txt
 
 # tile: placed timing at SS, from the DEF in OpenROAD
 report-tile: build/tile/reports/placed_summary.txt
@@ -166,6 +179,7 @@ $(eval $(call clocked_stage,top,detail_route,global_route.odb))
 route-top: build/top/final.odb
 
 # top: the routed database, its DEF and its GDS with the tile's layout in each tile
+# no timing repair on the routed top while its routing leaves markers, since the wires that it would time are not final
 build/top/final.odb: build/top/detail_route.odb
 	@cp build/top/detail_route.def build/top/final.def
 	@cp build/top/detail_route.odb $@

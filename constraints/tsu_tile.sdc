@@ -42,15 +42,17 @@ set rclk_outside [at_mean_arrival rclk]
 
 # vertex bus, result bus and handshakes on gclk
 # the vertex bus comes from a broadcast register in the top, so the tile keeps 173 ps for its capture path
+# every one of these inputs leaves a register in the top, whose clock-to-output is at least 27 ps at the fast
+# corner, so 20 ps is the least that reaches the pin
 set gclk_inputs [get_ports {vtx_data[*] vtx_seq[*] rst_n}]
 set_input_delay {*}$gclk_outside -max 500 $gclk_inputs
-set_input_delay {*}$gclk_outside -min 0 $gclk_inputs
+set_input_delay {*}$gclk_outside -min 20 $gclk_inputs
 
 # these three enable clock gates, whose clock pins sit about 130 ps ahead of the registers in the tree,
 # so the top drives them with 120 ps less than the vertex bus
 set gate_inputs [get_ports {vtx_load res_pop cfg_quiesce}]
 set_input_delay {*}$gclk_outside -max 380 $gate_inputs
-set_input_delay {*}$gclk_outside -min 0 $gate_inputs
+set_input_delay {*}$gclk_outside -min 20 $gate_inputs
 
 # the result register feeds the crossbar and the port register in one cycle, so the tile keeps 174 ps, enough
 # for its clock-to-output, an inverter, the port buffer and the result registers' place late in the tree

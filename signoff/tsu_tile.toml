@@ -22,27 +22,27 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
 
-# vertex bus, handshakes and reset from the top's registers; the handshakes enable clock gates, which sit
-# early in the tile's tree, so they get less of the cycle outside
+# vertex bus, handshakes and reset from the top's registers, at least a clock-to-output after the edge; the
+# handshakes enable clock gates, which sit early in the tile's tree, so they get less of the cycle outside
 [[timing.port]]
 name = "vtx_load"
-input_ns = [0.0, 0.380]
+input_ns = [0.020, 0.380]
 
 [[timing.port]]
 name = "vtx_*"
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
 
 [[timing.port]]
 name = "res_pop"
-input_ns = [0.0, 0.380]
+input_ns = [0.020, 0.380]
 
 [[timing.port]]
 name = "cfg_quiesce"
-input_ns = [0.0, 0.380]
+input_ns = [0.020, 0.380]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.500]
+input_ns = [0.020, 0.500]
 
 # result bus into the crossbar, which has the rest of the cycle
 [[timing.port]]

@@ -1,0 +1,55 @@
+# timing from the routed wires, as the sign-off extraction sees them
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(REPORTS)/eco_before.spef
+read_spef $::env(REPORTS)/eco_before.spef
+report_worst_slack -max > $::env(REPORTS)/eco_slack.txt
+report_worst_slack -min >> $::env(REPORTS)/eco_slack.txt
+
+# where every cell stands and what it is, to find the nets that the repair touches
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# small margins, since this extraction and sign-off's differ by a few picoseconds either way
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+
+# options of the router at hand come from the make include of the tools
+set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : {}}]
+set report $::env(REPORTS)/eco_drc.rpt
+detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}$route_options
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+write_db $::env(OUT_DB)
+write_def $::env(OUT_DEF)
