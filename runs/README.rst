@@ -40,3 +40,5 @@ Records:
 - ``check_floorplan_fails.rst``: the floorplan check on bad floorplans and a bad chain.
 - ``early_signoff.rst``: early sign-off of both levels.
 - ``clean_checkout_ci.rst``: the landing check from a clean checkout, nine tiles.
+- ``scan_shift.rst``: scan shift through every chain of the routed tile and the placed top, and three bad layouts.
+- ``fourstate_reset.rst``: control outputs after reset from an unknown start, and the top's power-up reset order.
