@@ -27,6 +27,13 @@ edges after it is sampled low. The minimum length of either is one cycle of
 its clock. After ``rst_n`` the configuration must be committed again before
 triangles are accepted.
 
+At power-up, when no flop holds a known value, ``rst_n`` must stay low until
+``ring_rst_n`` has taken effect, that is for four ``rclk`` cycles after the
+first ``rclk`` edge that samples ``ring_rst_n`` low. A commit request that the
+top's ring node powers up with can otherwise complete a commit of unwritten
+staging registers before the ring reset clears it, and ``pa_ready`` then rises
+with no commit.
+
 Configuration sequence
 ----------------------
 
