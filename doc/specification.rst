@@ -399,8 +399,16 @@ ring_rst_n alone
 Minimum length
    Every control flop of a domain is reset at one edge, and every handshake
    follows the level of the other side's synchronized signal, so one cycle of
-   its own clock is the minimum length of either reset, alone or together
-   with the other.
+   its own clock is the minimum length of either reset alone, and of both
+   together once the block has been reset since power-up.
+
+Power-up
+   From an unknown state the top node's commit request can power up high, and
+   the ``gclk`` side would complete a commit of unwritten staging registers as
+   soon as ``rst_n`` ends. ``rst_n`` must therefore stay low for at least 40
+   ``gclk`` cycles (27.8 ns) after ``ring_rst_n`` is first sampled low. That
+   covers the ring reset's four ``rclk`` edges (20 ns), the request's
+   synchronizer and one ``rclk`` period for the phase between the clocks.
 
 Scan
 ----

@@ -70,11 +70,22 @@ but ``config_valid`` stays set and ``pa_ready`` rises with no commit.
 Held longer, ``rst_n`` clears it. The netlist run fails with ``rst_n`` low
 for 29 ``gclk`` cycles and passes from 30 (20.8 ns, with ``ring_rst_n`` low
 for one ``rclk`` cycle from the same start). The design is unchanged and
-``top_synth`` stays a listed miss. The integration notes now ask that at
+``top_synth`` was a listed miss until the rule below. The integration notes now ask that at
 power-up ``rst_n`` stay low until ``ring_rst_n`` has taken effect, four
 ``rclk`` cycles after the first edge that samples it low. The
 specification's minimum length of one cycle for both resets together does
 not hold from an unknown start.
+
+The specification now gives a power-up rule instead: ``rst_n`` stays low for
+at least 40 ``gclk`` cycles after ``ring_rst_n`` is first sampled low, which
+covers the ring reset's four ``rclk`` edges, the request's synchronizer and
+one ``rclk`` period of phase. The top testbench of this check holds
+``rst_n`` for those 40 cycles by default, and all four runs pass on the
+synthesized netlists of runs tile-7 and top-4::
+
+  tile_synth      1.01 s  FOURSTATE PASS
+  top_synth       4.40 s  FOURSTATE PASS
+      resets released at 27414 ps (gclk) and 2501 ps (rclk), outputs checked from 30884 ps
 
 Seen to fail
 ------------

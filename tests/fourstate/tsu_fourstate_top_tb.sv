@@ -153,7 +153,7 @@ module tsu_fourstate_top_tb;
 
   initial begin
     if (!$value$plusargs("cases=%s", cases)) cases = "tests/cases";
-    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 1;
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 40;
     if (!$value$plusargs("ring_reset_cycles=%d", ring_reset_cycles)) ring_reset_cycles = 1;
     $readmemh({cases, "/workload.config.hex"}, configs);
     $readmemh({cases, "/workload.tri.hex"}, triangles);
@@ -164,7 +164,7 @@ module tsu_fourstate_top_tb;
     end
     for (int i = 0; i < TRIANGLES; i++) expected_deliveries += $countones(outcomes[i][411:408]);
 
-    // both resets from the start, each held for its own clock's cycles
+    // both resets from the start, rst_n for the power-up length and ring_rst_n for one rclk cycle
     fork
       begin
         repeat (reset_cycles) @(posedge gclk);
