@@ -1083,10 +1083,17 @@ module tsu_tb;
   endtask
 
   task automatic start_up();
+    // the design's assertions judge its state only once the first reset has taken effect, since the
+    // retimed reset itself starts at a power-up value
+    $assertoff(0, dut);
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    repeat (4) @(posedge rclk);
-    @(posedge gclk);
+    @(posedge rclk);
+    repeat (RESET_DEPTH + 2) @(posedge gclk);
+    $asserton(0, dut);
+
+    // power-up: rst_n stays low for 40 gclk cycles after ring_rst_n is first sampled low
+    repeat (40 - RESET_DEPTH - 2) @(posedge gclk);
     rst_n <= 1'b1;
     @(posedge rclk);
     ring_rst_n <= 1'b1;
