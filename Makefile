@@ -193,6 +193,12 @@ build/top/final.gds: build/top/final.odb build/tile/final.gds flow/common/stream
 	@tail -1 build/top/logs/gds.log
 gds-top: build/top/final.gds
 
+# the picture in the README: the routed top's M6 and M7 over the tiles and the hub
+pictures: doc/images/top_routed.png
+doc/images/top_routed.png: build/top/final.gds flow/common/picture.py
+	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/picture.py -rd gds=build/top/final.gds \
+	  -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=$@ -rd width=640 -rd layers="60 70 100"
+
 # top: placed timing and the floorplan and scan check
 report-top: build/top/reports/placed_summary.txt
 build/top/stamps/report.sum: build/top/detail_place.odb flow/top/report_placed.tcl constraints/tsu_top.sdc FORCE

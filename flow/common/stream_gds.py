@@ -1,10 +1,12 @@
 # klayout -zz -r flow/common/stream_gds.py -rd in_def=IN.def -rd lefs="A.lef ..." -rd gds="CELLS.gds ..." -rd lyt=T.lyt -rd out=OUT.gds
+import os
 import pya
 
 technology = pya.Technology()
 technology.load(lyt)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# the reader takes relative LEF paths from the DEF's folder
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 # cells stay empty until their own layouts are read

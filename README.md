@@ -11,7 +11,7 @@ stage, the distributor, the vertex broadcast, the reorder, the four-port
 result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 (0.694 ns) at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
 
-![Placed top](doc/images/top_placed.png)
+![Routed top, M6 and M7](doc/images/top_routed.png)
 
 The design is **not signed off**. It has been synthesized and placed at both
 levels. Clock trees, routing, extraction, the fast corner and the full
