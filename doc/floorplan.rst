@@ -101,13 +101,17 @@ where the buses' repeaters stand, and a north strip of 4.32 um.
 
 The north row starts at the westmost grid point that leaves one tile over the
 keep-out. That tile is mirrored so that its bus edge faces the north strip,
-and the others face the bus channel.
+and the others face the bus channel. A tile's west pins lie on M4, whose
+tracks repeat every 48 nm, so an unmirrored tile's edge stands on that grid
+and a mirrored one's half a pitch off it. The unmirrored north tiles
+therefore stand 24 nm lower than the mirrored one (run top-4; at 130.680 um
+the router found no access to 412 of their pins).
 
 =============================  ==============
 South row                      y = 1.080 um, tiles at x = 1.728, 138.240, 198.720, 259.200 um, MX
-North row                      y = 130.680 um, tiles at x = 12.096, 72.576, 133.056, 193.536, 254.016 um, R0
-Tile over the keep-out         x = 72.576 um, MX, bus edge on the north strip
-Bus channel                    8.64 um
+North row                      y = 130.656 um, tiles at x = 12.096, 133.056, 193.536, 254.016 um, R0
+Tile over the keep-out         x = 72.576 um, y = 130.680 um, MX, bus edge on the north strip
+Bus channel                    8.64 um (8.616 um under the unmirrored north tiles)
 Column channel                 3.456 um
 North strip                    4.32 um
 Keep-out clearance             5.747 um to the nearest tile (7.864 um to the north row)
@@ -200,12 +204,53 @@ and bus edges facing the keep-out, chains traced from ``scan_in`` to
 layers in the flow and in the wires. Its failures on scratch floorplans are
 recorded in ``runs/check_floorplan_fails.rst``.
 
+Clock trees
+-----------
+
+Both levels build their trees from LVT buffers (BUFx4 to BUFx12f, BUFx16f at
+the top's root) with a slew aim of 45 ps at SS and a skew bound of 20 ps, and
+estimate the tree's wire on M5. The port budgets then count from the mean
+arrival of the built tree, so every stage after the tree reads the
+constraints again with the tree in place. In the tile the gates sit about
+130 ps ahead of their registers, which is why the clock-gate enables that
+come from ports get 120 ps less outside the tile than the vertex bus. The
+tile's tree has a latency of 221 ps at SS, 13.3 ps of skew and 25.4 ps of
+clock-pin slew at TT (run tile-7).
+
+The tile's Liberty views carry its insertion delay as clock tree paths, so
+the top's tree reaches each tile's clock pin that much ahead of the top's own
+registers. In run top-4 the top's ``gclk`` registers lie between 262 and
+515 ps after the pin and the tile pins earlier by the tile's insertion.
+Flat timing across both levels is the judge of skew between tile and top
+registers.
+
+Routing
+-------
+
+The tile routes on M2 to M5 with its clock on M4 and M5, and its M5 straps
+stop at the core's edge, clear of the bus pins along the die's south edge.
+Detailed routing runs until it leaves no marker, and an ECO stage then
+repairs setup and hold on the extracted wires and reroutes what it touched.
+The tile routes clean (run tile-7).
+
+The top does not route. Global routing of run top-4 leaves 56.1% of the die
+above the capacity that detailed routing can fill, with M3 at 90.6% and M5 at
+87.9% of their tracks in the hub and channels, and M6 and M7 at 65.6% and
+76.3% of theirs over the whole die. Detailed routing stops at 922,253 markers
+on 60,142 nets. The cause is the plan's one-cycle crossbar at the hub's south
+edge. All 9 x 418 result wires must reach it, and over the tiles they have
+only M6 in one direction and M7 in the other. The cut east of the hub alone
+takes the result buses of six tiles and the inputs of two broadcast copies,
+about 3,400 wires, against about 4,000 M6 tracks over the die's whole height,
+of which the tiles' supply stacks from M5 to M8 take about a sixth.
+The router finds one cut near the keep-out with 9,037 nets across 5,322
+tracks. ``runs/top_routed.rst`` gives the figures and the changes that the
+next floorplan needs.
+
 Open points
 -----------
 
-Placement meets setup at SS with the M6 and M7 estimate. Timed with the
-platform's average wire instead, the same placement misses by 58.1 ps on the
-crossbar, so global routing must keep the long buses on M6 and M7. The bus
-channel carries the bus pins of eight tiles (826 on each edge) together with
-the repeaters of the buses, and the north strip carries the mirrored tile's
-bus pins under the input pins. Neither has been routed yet.
+The top's floorplan must change before it can route: the crossbar's gates
+must move toward the bus channel, where the result buses arrive, so that only
+the four ports' 408-bit outputs cross the hub, and the east tiles' buses need
+more room than M6 gives over the tiles. The outline is not frozen.

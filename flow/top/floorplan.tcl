@@ -130,6 +130,10 @@ set ordered [lsort -command {apply {{a b} {
 }}} $tiles]
 foreach tile $ordered site $sites {
   lassign $site x y orient
+
+  # a tile's west pins lie on the top's M4 tracks only when its edge sits on the 48 nm grid, half a pitch off
+  # when it is mirrored in x, which turns its pin offsets over
+  set y [expr {$orient eq "MX" ? 0.048 * floor(($y - 0.024) / 0.048 + 1e-6) + 0.024 : 0.048 * floor($y / 0.048 + 1e-6)}]
   place_macro -macro_name [$tile getName] -location [list $x $y] -orientation $orient -exact
   $tile setPlacementStatus FIRM
 }
