@@ -643,6 +643,75 @@ def special_set(rng):
         cases.add(base, model.make_triangle(vertices), f"rejected, {label}", outcome_is("rejected"))
     cases.add(base, model.make_triangle([[0, 0, 0, one], [half, 0, one, one], [0, half, half, one]]),
               "z on both planes", outcome_is("drawn"))
+    for vertex in range(3):
+        for plane, on, beyond in (("far", 1.0, 1.5), ("near", 0.0, -0.5)):
+            vertices = [list(v) for v in front_vertices]
+            for i in range(3):
+                vertices[i][2] = vertices[i][3] * (on if i == vertex else beyond)
+            cases.add(base, float_triangle(vertices, 0), f"v{vertex} on the {plane} plane, the others beyond it",
+                      outcome_is("drawn"))
+
+    # det cancels down to a term that the window moved up, so its exponent takes the lower shift
+    def placement(op):
+        ea, eb, ec, ed, ee = (model.exponent_field(model.flush(x)) for x in op.inputs)
+        zero_ab = ea == 0 or eb == 0
+        zero_cd = ec == 0 or ed == 0
+        if zero_ab and zero_cd:
+            return 0, 24
+        larger = ec + ed if zero_ab or (not zero_cd and ea + eb < ec + ed) else ea + eb
+        delta = 0 if zero_ab or zero_cd else abs(ea + eb - ec - ed)
+        return delta, ee + 150 - larger
+
+    # v0 and v1 share x and w, so w0*c0 + w1*c1 is zero and det is p, far under both products
+    def products_cancel(distance, scale):
+        found = 0
+        trials = 0
+        while found < 3:
+            trials += 1
+            assert trials < 10000, distance
+            w = rng.uniform(1, 2) * scale
+            x = rng.uniform(0.2, 0.8) * w
+            w2 = rng.uniform(1, 2) * scale
+            y1 = math.ldexp(rng.uniform(1, 2) * w, distance - 23 + rng.randint(-2, 2))
+            triangle = float_triangle([[x, 0.0, 0.5 * w, w], [x, y1, 0.5 * w, w],
+                                       [0.0, rng.uniform(0.3, 0.9) * w2, 0.5 * w2, w2]], 0)
+            result = model.evaluate(base, triangle)
+            det = operation(result, "det")
+            if result.outcome == "drawn" and placement(det) == (0, distance):
+                assert exact_value(det) == model.to_fraction(det.inputs[4])
+                cases.add(base, triangle, f"det is p alone, {-distance} columns under the products", outcome_is("drawn"))
+                found += 1
+
+    for distance in (-53, -54, -55, -60, -75):
+        products_cancel(distance, 1.0)
+
+    # v0 and v2 share y and w and v0 has x = 0, so w0*c0 + p is zero and det is w1*c1, far under w0*c0;
+    # short significands keep w0*c0 exact
+    for delta in (74, 80, 95):
+        found = 0
+        trials = 0
+        while found < 3:
+            trials += 1
+            assert trials < 10000, delta
+            w0 = rng.randrange(512, 1024) / 512
+            y0 = rng.randrange(38, 115) / 128
+            x1 = rng.randrange(26, 102) / 128
+            w1 = rng.uniform(1, 2)
+            x2 = math.ldexp(rng.uniform(1, 2) * w0, rng.randint(-2, 2) - delta)
+            triangle = float_triangle([[0.0, y0, 0.5 * w0, w0], [x1, 0.0, 0.5 * w1, w1], [x2, y0, 0.5 * w0, w0]], 0)
+            result = model.evaluate(base, triangle)
+            det = operation(result, "det")
+            if result.outcome == "drawn" and placement(det)[0] == delta:
+                w0_c0, p = (model.to_fraction(det.inputs[0]) * model.to_fraction(det.inputs[1]),
+                            model.to_fraction(det.inputs[4]))
+                assert w0_c0 + p == 0
+                cases.add(base, triangle, f"det is w1*c1 alone, {delta} columns under w0*c0", outcome_is("drawn"))
+                found += 1
+
+    # p more than 96 columns under the products, which only the clamp keeps in the window; large
+    # coordinates keep p normal
+    for distance in (-100, -120):
+        products_cancel(distance, 2.0 ** 24)
 
     return cases.grouped()
 
