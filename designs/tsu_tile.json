@@ -81,7 +81,8 @@
     "seconds": 40,
     "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=every_tile"
     ]
   },
   "spec": "doc/specification.rst",

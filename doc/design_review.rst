@@ -25,7 +25,9 @@ specification, and each names the test or run that covers it. A run named
      - Start credit per tile, taken on issue and returned by a
        ``tile_credit`` pulse timed from the loop latency.
      - ``+test=workload`` (rate figure and every result),
-       ``+test=port_hold`` (one tile frees alone after a stall)
+       ``+test=port_hold`` (one tile frees alone after a stall),
+       ``+test=every_tile`` (round-robin order and the latency of an idle
+       tile)
    * - 2
      - ``sconvK_ready`` only registered: a port either lost or repeated a
        result when ready changed, or ran at one result every two cycles.

@@ -15,6 +15,7 @@ module tsu_tb;
   localparam int WARMUP_CYCLES = 256;
   localparam int WINDOW_CYCLES = 4000;
   localparam int ROTATED = 1000;
+  localparam int IDLE_LATENCY = 34;
   localparam int FAR = 1 << 30;
   localparam real RCLK_PERIOD_NS = 5.0;
 
@@ -171,6 +172,8 @@ module tsu_tb;
   int offer_queue [$];
   int offered = -1;
   int gap_percent = 0;
+  int offer_interval = 0;
+  int next_offer_cycle = 0;
   int next_in_sequence = 0;
   int accepted_count = 0;
   int accepted_triangle [$];
@@ -192,6 +195,7 @@ module tsu_tb;
   int run_length [NUM_PORTS] = '{default: 0};
   int longest_run [NUM_PORTS] = '{default: 0};
   bit measure_runs = 1'b0;
+  bit check_latency = 1'b0;
   bit random_running = 1'b0;
 
   // rst_n as sampled
@@ -496,6 +500,9 @@ module tsu_tb;
     if (pa_valid === 1'b1 && pa_ready === 1'b1) begin
       note_acceptance(offered);
       offered = -1;
+      if (offer_interval > 0) begin
+        next_offer_cycle = cycle + offer_interval - 1;
+      end
     end
     if (observe) begin
       if (pa_ready !== 1'b1 && observe_fell < 0) begin
@@ -508,7 +515,7 @@ module tsu_tb;
   endfunction
 
   function automatic void drive_input();
-    if (offered < 0 && offer_queue.size() > 0) begin
+    if (offered < 0 && offer_queue.size() > 0 && cycle >= next_offer_cycle) begin
       if (gap_percent == 0 || random_below(100) >= gap_percent) begin
         offered = offer_queue.pop_front();
       end
@@ -537,6 +544,12 @@ module tsu_tb;
       if (got === record_of(expectation.triangle)) begin
         if (present < 0) begin
           settle_presence(expectation, 1'b1);
+        end
+        // sconvK_valid rises IDLE_LATENCY edges after the acceptance and is sampled at the next one
+        if (check_latency && cycle - accepted_cycle[expectation.accepted] != IDLE_LATENCY + 1) begin
+          error($sformatf("port %0d offered accepted triangle %0d (line %0d of %s) %0d cycles after its acceptance, expected %0d",
+                          k, expectation.accepted, expectation.triangle, set_name,
+                          cycle - accepted_cycle[expectation.accepted] - 1, IDLE_LATENCY));
         end
         return;
       end
@@ -1065,13 +1078,13 @@ module tsu_tb;
   endfunction
 
   // offer a set in file order, committing its configuration before each group
-  task automatic run_groups(int first, int last, int limit);
+  task automatic run_groups(int first, int last, int limit, int copies = 1);
     for (int i = first; i < last; i++) begin
       if (config_of(i) != config_active) begin
         wait_offers_taken(limit);
         configure(config_of(i));
       end
-      offer(i);
+      repeat (copies) offer(i);
     end
   endtask
 
@@ -1284,6 +1297,19 @@ module tsu_tb;
     drain(3000);
   endtask
 
+  // round robin takes NUM_TILES copies in a row to NUM_TILES tiles, and one acceptance every third
+  // cycle brings each copy to an idle tile and an idle port
+  task automatic test_every_tile();
+    load_set("special");
+    watchdog_ns = 40000.0;
+    start_up();
+    set_ready(READY_ON);
+    offer_interval = 3;
+    check_latency = 1'b1;
+    run_groups(0, triangle_count, 3 * NUM_TILES * triangle_count, NUM_TILES);
+    drain(3000);
+  endtask
+
   // the directed ring sequence of the vector files, made for the package's tile count
   task automatic ring_sequence();
     logic [47:0] steps [MAX_RING_STEPS];
@@ -1434,6 +1460,21 @@ module tsu_tb;
     if (status !== 3'b100) begin
       error($sformatf("status after clearing write_dropped is %b, expected 100", status));
     end
+
+    // staging written without a commit leaves the active configuration
+    if (probes.size() == 0) begin
+      finish_fail("the workload set has no triangle for a single port pattern");
+      return;
+    end
+    write_staging(ROTATED);
+    ring_drain();
+    repeat (40) @(posedge gclk);
+    for (int n = 0; n < 16 && n < probes.size(); n++) begin
+      offer(probes[n]);
+    end
+    drain(1000);
+    write_staging(0);
+    ring_drain();
 
     // a commit waits for a stalled port
     held = 0;
@@ -1864,6 +1905,7 @@ module tsu_tb;
       "port_hold": test_port_hold();
       "burst": test_burst();
       "special": test_special();
+      "every_tile": test_every_tile();
       "ring": test_ring();
       "reset_gclk": test_reset_gclk();
       "reset_ring": test_reset_ring();
