@@ -237,8 +237,8 @@ The top does not route. Global routing of run top-4 leaves 56.1% of the die
 above the capacity that detailed routing can fill, with M3 at 90.6% and M5 at
 87.9% of their tracks in the hub and channels, and M6 and M7 at 65.6% and
 76.3% of theirs over the whole die. Detailed routing stops at 922,253 markers
-on 60,142 nets. The cause is the plan's one-cycle crossbar at the hub's south
-edge. All 9 x 418 result wires must reach it, and over the tiles they have
+on 60,142 nets. The cause is the plan's one-cycle crossbar in the hub's south
+half. All 9 x 418 result wires must reach it, and over the tiles they have
 only M6 in one direction and M7 in the other. The cut east of the hub alone
 takes the result buses of six tiles and the inputs of two broadcast copies,
 about 3,400 wires, against about 4,000 M6 tracks over the die's whole height,
