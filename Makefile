@@ -3,7 +3,7 @@ include tests.mk
 include tools/equiv.mk
 include tests/scan/scan.mk
 include tests/fourstate/fourstate.mk
--include scripts/checks.mk
+include scripts/checks.mk
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

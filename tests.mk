@@ -34,3 +34,13 @@ test: test-model test-fma
 # the whole landing check: own tests, sign-off of function, the flow at full size through detailed routing at both
 # levels, the floorplan check, equivalence of the routed netlists with the RTL, and sign-off of the routed layouts
 ci: test signoff-function tile route-tile views-tile top route-top equiv signoff-early signoff-layout
+
+# every level to GDS, the whole sign-off of each level and the project's own checks, all run even when one
+# fails; outside CI
+.PHONY: signoff
+signoff: gds-tile views-tile gds-top
+	@status=0; \
+	  signoff run signoff/tsu_tile.toml -j $(THREADS) || status=1; \
+	  signoff run signoff/tsu_top.toml -j $(THREADS) || status=1; \
+	  for check in scan fourstate equiv own-checks; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status

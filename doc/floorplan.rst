@@ -187,8 +187,11 @@ location. A chain never mixes ``gclk`` and ``rclk`` flops. The tile has four
 chain, each a snake through strips of about 4 um from west to east and back,
 so that it ends near the west pins. A synchronizer's second stage always
 follows its first stage, so no chain ends on a first stage. At the top, the
-``gclk`` flops form nine segments of about 1,003 flops, each ahead of one of
-the tile chains, and the 265 ``rclk`` flops go ahead of chain 9.
+``gclk`` flops form nine segments of about 1,003 flops, each behind one
+tile's chains, and the 265 ``rclk`` flops go behind the tiles' ``rclk``
+chains in chain 9. The top's segments follow the tiles, so each tile's scan
+inputs keep the ports that the RTL gives them and the layout proves equal to
+the RTL at the tiles' pins.
 ``scan_en`` reaches its loads through a tree of one BUFx4 for each 10 um
 square of loads and one BUFx8 for each 40 um square of those.
 

@@ -1,36 +1,50 @@
 Runs
 ====
 
-Figures are at the slow corner from OpenROAD on the placed DEF with placement
-parasitics and ideal clocks. Overflow is global placement's final overflow.
-No run has been routed, so no DRC count exists yet. Area is the placed cell
-area without the tiles. Figures marked n/r were not recorded before the next
-run replaced its logs.
+Figures up to run tile-6 and top-3 are at the slow corner from OpenROAD on
+the placed DEF with placement parasitics and ideal clocks, and overflow is
+global placement's final overflow. From run tile-7 and top-4 on, WNS and TNS
+are setup at SS and hold is at FF, from sign-off's extraction of the routed
+layout, overflow is global routing's total overflow in tracks, and DRC is
+the router's marker count. Area is the placed cell area without the tiles.
+Figures marked n/r were not recorded before the next run replaced its logs.
 
-=======  ==================  ========  ============  =====  ========  ===  ==========
-Run      Stage reached       WNS (ps)  TNS (ps)      Hold   Overflow  DRC  Area (um2)
-=======  ==================  ========  ============  =====  ========  ===  ==========
-tile-1   detailed placement     -34.9      -1,829.7  +16.6       n/r   --         n/r
-tile-2   detailed placement     -41.3      -1,314.1  +16.5       n/r   --         n/r
-tile-3   detailed placement     -35.8        -513.9  +13.7       n/r   --         n/r
-tile-4   detailed placement      +4.0           0.0  +16.3       n/r   --         n/r
-tile-5   detailed placement     +12.0           0.0  +15.3    0.0997   --       4,856
-top-1    detailed placement  -1,130.9    -993,914.0  +20.3       n/r   --         n/r
-top-2    detailed placement  -1,126.7  -1,049,347.2  +20.3    0.0985   --      10,254
-tile-6a  detailed placement      +7.6           0.0  +16.3       n/r   --         n/r
-tile-6   detailed placement      +2.2           0.0  +15.5    0.0987   --       4,734
-top-3a   detailed placement  -1,035.4    -971,839.3  +17.1       n/r   --         n/r
-top-3b   setup repair              --            --     --       n/r   --         n/r
-top-3c   setup repair              --            --     --       n/r   --         n/r
-top-3d   detailed placement    -313.8     -46,524.7  +34.2       n/r   --       9,438
-top-3e   detailed placement     -71.0     -24,393.0  +27.4       n/r   --         n/r
-top-3    detailed placement     +36.5           0.0  +31.6    0.0938   --       7,540
-=======  ==================  ========  ============  =====  ========  ===  ==========
+=======  ==================  ========  ============  =====  ========  =======  ==========
+Run      Stage reached       WNS (ps)  TNS (ps)      Hold   Overflow  DRC            Area
+=======  ==================  ========  ============  =====  ========  =======  ==========
+tile-1   detailed placement     -34.9      -1,829.7  +16.6       n/r       --         n/r
+tile-2   detailed placement     -41.3      -1,314.1  +16.5       n/r       --         n/r
+tile-3   detailed placement     -35.8        -513.9  +13.7       n/r       --         n/r
+tile-4   detailed placement      +4.0           0.0  +16.3       n/r       --         n/r
+tile-5   detailed placement     +12.0           0.0  +15.3    0.0997       --       4,856
+top-1    detailed placement  -1,130.9    -993,914.0  +20.3       n/r       --         n/r
+top-2    detailed placement  -1,126.7  -1,049,347.2  +20.3    0.0985       --      10,254
+tile-6a  detailed placement      +7.6           0.0  +16.3       n/r       --         n/r
+tile-6   detailed placement      +2.2           0.0  +15.5    0.0987       --       4,734
+top-3a   detailed placement  -1,035.4    -971,839.3  +17.1       n/r       --         n/r
+top-3b   setup repair              --            --     --       n/r       --         n/r
+top-3c   setup repair              --            --     --       n/r       --         n/r
+top-3d   detailed placement    -313.8     -46,524.7  +34.2       n/r       --       9,438
+top-3e   detailed placement     -71.0     -24,393.0  +27.4       n/r       --         n/r
+top-3    detailed placement     +36.5           0.0  +31.6    0.0938       --       7,540
+tile-7   routed, ECO            +11.9           0.0   +9.3         2        0       5,008
+top-4    detailed routing      -256.6     -97,030.0  -42.1   679,947  922,253       8,603
+top-5    detailed routing         n/r           n/r    n/r   638,099  900,570       8,600
+=======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
 stopped in legalization. Run tile-6 is the tile at 57.024 x 120.960 um with
 31,867 placed cells, and run top-3 the top with 48,455 placed cells of its
-own, so the block places 9 x 31,867 + 48,455 = 335,258 cells.
+own, so the block places 9 x 31,867 + 48,455 = 335,258 cells. Run tile-7 is
+the routed tile (34,572 placed cells after the trees and repair), signed off
+with SIGNOFF PASS, and run top-4 the top with its trees and the routing that
+does not close (55,458 placed cells of its own). Run top-5 repeats top-4
+with the top's scan segments stitched behind the tiles' chains instead of
+ahead of them; it was not signed off whole, and its area is rounded.
+
+``signoff.csv`` holds the figures of the tile's passing sign-off run, written
+by the sign-off command's ``--record``; the command's record check compares
+later runs with it.
 
 Records:
 
@@ -42,3 +56,7 @@ Records:
 - ``clean_checkout_ci.rst``: the landing check from a clean checkout, nine tiles.
 - ``scan_shift.rst``: scan shift through every chain of the routed tile and the placed top, and three bad layouts.
 - ``fourstate_reset.rst``: control outputs after reset from an unknown start, and the top's power-up reset order.
+- ``equivalence.rst``: equivalence of the routed tile and the placed top with the RTL, and a changed gate.
+- ``tile_routed.rst``: run tile-7, the tile's clock trees, routing, ECO and three sign-off runs.
+- ``top_routed.rst``: run top-4, the top's trees, the tiles' west pins off the track grid, and the congestion.
+- ``own_checks.rst``: flat timing, crossbar, SLVT share and IR split on runs tile-7 and top-4.

@@ -47,16 +47,16 @@ Global routing leaves the die far over capacity::
   GRT-1285  9037 nets must cross the edge of the area from (73.0, 91.8) to (180.7, 131.1) um,
             but at these settings the router counts 5322 tracks across it
 
-=====  ========  ========  =======
-Layer  Capacity  Demand    Usage
-=====  ========  ========  =======
-M2      323,078   270,472   83.7%
-M3      594,293   538,445   90.6%
-M4      476,795   353,719   74.2%
-M5      465,327   409,077   87.9%
-M6    1,710,269 1,121,394   65.6%
-M7    1,737,138 1,325,553   76.3%
-=====  ========  ========  =======
+=====  ==========  ==========  =======
+Layer   Capacity      Demand      Usage
+=====  ==========  ==========  =======
+M2        323,078     270,472    83.7%
+M3        594,293     538,445    90.6%
+M4        476,795     353,719    74.2%
+M5        465,327     409,077    87.9%
+M6      1,710,269   1,121,394    65.6%
+M7      1,737,138   1,325,553    76.3%
+=====  ==========  ==========  =======
 
 The repair on global-route wires took setup to -360.4 ps (TNS -92.9 ns) and
 hold to -80.0 ps with 3,109 more hold buffers. Detailed routing then stopped

@@ -64,9 +64,9 @@ output_ns = [0.0, 0.200]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "tsu_tile/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops join the chains by location after global placement, ahead of each tile's chains; the RTL threads only the tiles"
+reason = "the top's own flops join the chains by location after global placement, behind each tile's chains; the RTL threads only the tiles"
 
 # commit handshake between the ring node (rclk) and the commit control (gclk)
 [[crossing]]

@@ -96,16 +96,17 @@ foreach flops $chains {
   }
 }
 
-# stitch: scan_in -> SI ... QN -> the loads that scan_in had, a tile's scan input or scan_out
+# stitch: the top's flops go behind the tiles' chains, between the net that drove scan_out and the port, so the
+# tiles' scan inputs keep the ports that the RTL gives them
 set link 0
 set report [open $::env(REPORTS)/scan_chains.txt w]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set flops [lindex $chains $chain]
   if {![llength $flops]} continue
-  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set loads [$scan_in getITerms]
-  set scan_out_ports [lmap bterm [$scan_in getBTerms] {if {[$bterm getIoType] eq "OUTPUT"} {set bterm} else continue}]
-  set previous $scan_in
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set previous [$scan_out getNet]
+  set ahead [llength [lmap iterm [$previous getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]]
+  $scan_out disconnect
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
@@ -114,15 +115,8 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
       [$inst findITerm QN] connect $previous
     }
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $previous
-  }
-  foreach bterm $scan_out_ports {
-    $bterm disconnect
-    $bterm connect $previous
-  }
-  puts $report "chain $chain: [llength $flops] top flops ahead of [llength $loads] loads, first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
+  $scan_out connect $previous
+  puts $report "chain $chain: [llength $flops] top flops behind [expr {$ahead ? "a tile's scan output" : "scan_in"}], first [[lindex $flops 0] getName], last [[lindex $flops end] getName]"
 }
 close $report
 

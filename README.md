@@ -13,63 +13,77 @@ result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 
 ![Routed top, M6 and M7](doc/images/top_routed.png)
 
-The design is **not signed off**. It has been synthesized and placed at both
-levels. Clock trees, routing, extraction, the fast corner and the full
-sign-off run have not been done yet.
+The design is **not signed off**. The tile is routed and passes every check
+of the sign-off command. The top is placed with its clock trees, but its
+routing does not close, so its sign-off fails on routing, DRC, LVS, timing
+and electrical checks, each listed in `signoff/pending`.
 
 Targets and results
 -------------------
 
-All figures come from commit 004e357 and the runs named in `runs/README.rst`
-(placement at SS with placement parasitics and ideal clocks; `tile-6` and
-`top-3` are the nine-tile runs), or from the testbench runs of that commit.
+Figures come from commit 44a8cc2 of the flow and the runs named in
+`runs/README.rst`: run tile-7 (routed tile) with its sign-off runs, and run
+top-4 (top with clock trees and its unfinished routing) with its first whole
+sign-off run. Bench figures come from the ten bench runs and `every_tile`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +2.2 ps, top +36.5 ps, placed | runs tile-6, top-3 |
-| hold at FF | WNS >= 0 | not run (no clock tree yet); +15.5 ps tile, +31.6 ps top at SS, ideal clocks | runs tile-6, top-3 |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +11.9 ps; top -256.6 ps on unfinished wires | sign-off, runs tile-7, top-4 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.3 ps; top -42.1 ps | sign-off, runs tile-7, top-4 |
+| clock-pin slew at TT | at most 60 ps | tile 25.4 ps; top 147.9 ps at 15 pins | sign-off clocks |
+| port register skew | 30 ps | tile 5.9 ps; top 22.0 ps | sign-off clocks |
 | sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 562.5 per 1,000 cycles with 9 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
-| acceptance to delivery | under 40 cycles | 34 cycles at an idle block | *Boiro-TSU interface* |
-| crossbar in one cycle | tile register to port register | met at placement (crossbar ends +36.5 ps or better) | run top-3 |
-| SLVT share | at most 28% of cells | tile 13.1%, top 10.3%, block 12.7% (placed) | runs tile-6, top-3 |
-| tile utilization | 70% | 69.4% at the outline (57.024 x 120.960 um) | `build/tile/reports/floorplan.txt` |
-| top utilization | 60% of the core less the keep-out | 60%, die 321.408 x 257.040 um (1.2504:1) | `build/top/reports/floorplan.txt` |
+| acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
+| crossbar in one cycle | tile register to port register | single-cycle paths, -256.6 ps on unfinished wires | run top-4 |
+| SLVT share | at most 28% of cells | tile 19.3% at synthesis; routed figures in `runs/own_checks.rst` | `make slvt` |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.282%; top not measured | sign-off ir |
+| routing | no marker | tile 0; top 922,253 router markers | runs tile-7, top-4 |
+| DRC and LVS | clean | tile clean; top 13 failing rules, 114 shorts | sign-off |
+| placed cells | about 333,000 | 9 x 34,572 + 55,458 = 366,606 after trees and repair | sign-off placement |
+| utilization | tile 70%, top 60% of the core less the keep-out | outline from 69.4% and 60% before layout; tile 75.3% routed | floorplan reports |
 | keep-out clearance | at least 5 um | 5.747 um | floorplan check |
-| placed cells | about 333,000 | 9 x 31,867 + 48,455 = 335,258 | runs tile-6, top-3 |
-| static IR drop | 0.75% tile, 2.25% top | not measured (no routed layout) | |
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
-| testbench | every run passes | 10 of 10 runs, 15 to 17 s in Verilator | `make bench` |
-| line and branch coverage | 90% (from RTL freeze) | 98.9% lines, 97.6% branches | sign-off coverage |
-| mutants | 85% and 70% | 70% over all modules (21 of 30): open | sign-off mutants |
+| line and branch coverage | 90% | 98.9% lines, 97.6% branches (top); 97.9%, 95.3% (tile) | sign-off coverage |
+| mutants | 85% and 70% | 86.7% and 100% (top); 86.7% and 80% (tile) | sign-off mutants |
+| equivalence of layout and RTL | proved | tile routed and top placed proved | `make equiv` |
 
 What is closed and what is open
 -------------------------------
 
 Closed:
 
-- Specification, interface, integration notes and the design review with
-  both reviews' cases, each with the run that covers it.
-- Bit-exact reference model and vector sets, with their generator.
-- Full RTL at nine tiles: fused unit with Booth arrays and a shared tree of
-  proved 4-2 and 5-2 compressors, box unit, sequencer, result registers with
-  stall, ring node; input stage, distributor with start credits, broadcast,
-  reorder, crossbar, port stages with two skid registers, ring and commit.
-- Testbench of ten runs, passing in Verilator from random start states and in
-  the four-state simulator.
-- Constraints for func and shift, synthesis and placement at both levels with
-  setup met, early sign-off on each placed database (partial verdict, no
-  failure), and the floorplan and scan check.
+- Specification, interface, integration notes and the design review, each
+  case with the run that covers it; bit-exact model and vector sets.
+- Full RTL at nine tiles and a testbench of eleven runs, passing in Verilator
+  from random starts, in the four-state simulator, and on both levels'
+  netlists in sign-off's gate simulation.
+- The tile from RTL to GDS: synthesis, scan, clock trees, routing, ECO, fill,
+  GDS and views, with every check of the sign-off command passed (run tile-7).
+- The top through its clock trees, with its GDS merged from the tile's.
+- Own checks: floorplan and scan targets, scan shift through every chain,
+  four-state control outputs after reset, equivalence of layout and RTL.
 
 Open:
 
-- Mutants: 21 of 30 caught (signoff/pending).
-- Clock trees, routing, extraction, GDS, hold at FF, IR drop, DRC and LVS,
-  equivalence and the whole sign-off: not run yet.
-- The tile count is 9 rather than the planned 12, because a placed tile has
-  about 32,000 cells against the 25,000 estimated; the outline is not frozen.
-- RTL simulation from an all-ones start state stops on an assertion before
-  the first reset, since the assertions are guarded by the retimed reset.
+- The top does not route (`runs/top_routed.rst`): the result buses of nine
+  tiles cannot reach the crossbar in the hub's south half over M6 and M7, and
+  the hub's cells fill 77% of its area. Its floorplan, and perhaps the
+  crossbar's structure, must change. Every top miss stands in
+  `signoff/pending`.
+- RTL freeze is not declared and the outline is not frozen, since the top's
+  routing may call for RTL changes. The outline that the routed areas give
+  (tile core 7,154 um2 from 5,008 um2 at 70%, die core 91,058 um2 from
+  53,675 um2 at 60% plus the keep-out) is larger than today's.
+- Flat timing across both levels, the crossbar path and the top's IR drop
+  wait for a routed top.
+- Four mutants survive at the top and their equivalence is argued, not proved
+  (`tb/README.rst`).
+- The power-up reset needs `rst_n` held 40 gclk cycles after `ring_rst_n`
+  is first sampled low (specification, Clocks and resets).
+- `tests/fma/README.rst` says the clamped low addend leads "at column 67 or
+  below"; a review of the tests reports that it should read "or above", which
+  has not been checked.
 - The floorplan check recognizes a synchronizer by its flop names.
 
 Building and testing
@@ -77,9 +91,13 @@ Building and testing
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model's tests, the fused unit's proofs and vector tests, the sign-off of
-function (`lock`, `design`, `bench`) at both levels, synthesis and placement
-of the tile and of the top at full size, early sign-off on each placed
-database, and the floorplan and scan check.
+function (`lock`, `design`, `bench`, and mutants at the top), the flow of
+both levels at full size through detailed routing, the floorplan and scan
+check, equivalence of each level's routed netlist with the RTL, early
+sign-off on each placed database, and sign-off of constraints, supplies,
+routing and slack on each routed layout, where a miss fails unless
+`signoff/pending` lists it. `make signoff` builds both levels to GDS and runs
+the whole sign-off and the project's own checks; it runs outside CI.
 
 It needs the sign-off command `signoff` (1.6d), the synthesis tool, the
 router, the simulator and the equivalence checker that `tools/README.rst`
@@ -90,7 +108,12 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build outputs go to
 | target | what it does |
 |---|---|
 | `make tile`, `make top` | synthesis, floorplan, pins, power grid, scan, placement, placed timing and the floorplan check of one level |
-| `make views-tile` | the tile's LEF and its Liberty views at SS, TT and FF, one corner a session |
+| `make route-tile`, `make route-top` | clock trees, global and detailed routing (and the tile's ECO) of one level |
+| `make gds-tile`, `make gds-top` | each level's GDS, the top's with the tile's layout in every tile |
+| `make views-tile` | the tile's LEF and its Liberty views at SS, TT and FF from the routed tile, one corner a session |
+| `make equiv` | equivalence of each level's last netlist with the RTL |
+| `make scan`, `make fourstate`, `make own-checks` | scan shift through every chain, control outputs after reset from an unknown start, flat timing, SLVT share, crossbar path and IR split |
+| `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks |
 | `make early-tile`, `make early-top` | early sign-off on the placed DEF |
 | `make test` | model tests and the fused unit's tests |
 | `make bench` | every run of the testbench in Verilator |
