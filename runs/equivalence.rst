@@ -59,10 +59,21 @@ those 10 pins back to the head of their segment. The tile's proof shows that,
 while ``scan_en`` is 0, a tile's outputs other than ``scan_out`` do not depend
 on its scan inputs, so the two proofs together still cover the whole function.
 
+From run top-5 on, the stitch puts the top's segments behind the tiles'
+chains, so the tiles' scan inputs keep the ports that the RTL gives them and
+the reconnection finds nothing to do. The sign-off command's own equivalence
+check, which could not name those pins, passes on the routed top of run
+top-5::
+
+  FAIL  equiv        6 of 7 items passed, 35 s
+          fail pending/*: nothing fails under the pending row tsu_top:equiv: remove the row
+
+and the row went from the pending list.
+
 Not covered
 -----------
 
 The proofs do not cover shift mode or the scan chains themselves, nor glitches
-and clock crossings. The top after clock tree and routing has no database yet.
+and clock crossings. The CI proves the last netlist of each level's flow, the routed tile and the routed top.
 The checker's own lines from these runs are kept with the tool notes (Tools,
 Equivalence).
