@@ -36,7 +36,14 @@ No chain has an inverter outside its flops, so ``scan_out`` is inverted on
 every chain of odd length. Each top chain k below 9 holds 1,003 of the top's
 own flops (chain 4 holds 996) ahead of tile k's chains 0 to 3, and chain 9
 holds the top's 265 ``rclk`` flops ahead of the ``rclk`` chains of tiles 0
-to 8 in that order, as the specification's Scan section asks::
+to 8 in that order, as the specification's Scan section asks. From run top-5 on
+the top's flops follow the tiles' chains instead, and the trace prints each
+chain in its order::
+
+  chain 9: 3082 flops on rclk (g_tile[0]/4 g_tile[1]/4 g_tile[2]/4 g_tile[3]/4 g_tile[4]/4 g_tile[5]/4 g_tile[6]/4 g_tile[7]/4 g_tile[8]/4, then 265 own), 0 inverters, scan_out true
+  SCAN SHIFT PASS
+
+The lines of the earlier order were::
 
   chain 4: 5824 flops on gclk (996 own, then g_tile[4]/0 g_tile[4]/1 g_tile[4]/2 g_tile[4]/3), 0 inverters, scan_out true
   chain 9: 3082 flops on rclk (265 own, then g_tile[0]/4 g_tile[1]/4 g_tile[2]/4 g_tile[3]/4 g_tile[4]/4 g_tile[5]/4 g_tile[6]/4 g_tile[7]/4 g_tile[8]/4), 0 inverters, scan_out true

@@ -225,7 +225,9 @@ def main():
             own = sum(length for name, length in segments if ":" not in name)
             tiles = " ".join(name.split(".")[0].lstrip("\\") + "/" + name.split(":")[1]
                              for name, length in segments if ":" in name)
-            print(f"chain {chain}: {flops} flops on {clock} ({own} own{', then ' + tiles if tiles else ''}), "
+            own_first = bool(segments) and ":" not in segments[0][0]
+            parts = [f"{own} own", tiles] if own_first else [tiles, f"{own} own"]
+            print(f"chain {chain}: {flops} flops on {clock} ({', then '.join(part for part in parts if part and part != '0 own')}), "
                   f"{inverters} inverters, scan_out {'inverted' if (flops + inverters) % 2 else 'true'}")
             expected.write(f"{flops:08x}\n{(flops + inverters) % 2:08x}\n")
 
