@@ -33,7 +33,9 @@ test: test-model test-fma
 
 # the whole landing check: own tests, sign-off of function, the flow at full size through detailed routing at both
 # levels, the floorplan check, equivalence of the routed netlists with the RTL, and sign-off of the routed layouts
-ci: test signoff-function tile route-tile views-tile top route-top equiv signoff-early signoff-layout
+ci: test signoff-function tile route-tile views-tile top route-top signoff-early
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
+	$(MAKE) --no-print-directory signoff-layout
 
 # every level to GDS, the whole sign-off of each level and the project's own checks, all run even when one
 # fails; outside CI
