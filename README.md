@@ -21,7 +21,7 @@ and electrical checks, each listed in `signoff/pending`.
 Targets and results
 -------------------
 
-Figures come from commit 44a8cc2 of the flow and the runs named in
+Figures come from commit a2203ab and the runs named in
 `runs/README.rst`: run tile-7 (routed tile) with its sign-off runs, and run
 top-4 (top with clock trees and its unfinished routing) with its first whole
 sign-off run. Bench figures come from the ten bench runs and `every_tile`.
@@ -36,9 +36,9 @@ sign-off run. Bench figures come from the ten bench runs and `every_tile`.
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
 | crossbar in one cycle | tile register to port register | single-cycle paths, -256.6 ps on unfinished wires | run top-4 |
-| SLVT share | at most 28% of cells | tile 19.3% at synthesis; routed figures in `runs/own_checks.rst` | `make slvt` |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.282%; top not measured | sign-off ir |
-| routing | no marker | tile 0; top 922,253 router markers | runs tile-7, top-4 |
+| SLVT share | at most 28% of cells | tile 16.5%, top 23.1%, block 17.5% (routed) | `make slvt`, runs tile-7, top-4 |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.282%; top 8.25% at the assumed bumps | sign-off ir, runs tile-7, top-4 |
+| routing | no marker | tile 0; top 922,253 router markers (900,570 in run top-5) | runs tile-7, top-4, top-5 |
 | DRC and LVS | clean | tile clean; top 13 failing rules, 114 shorts | sign-off |
 | placed cells | about 333,000 | 9 x 34,572 + 55,458 = 366,606 after trees and repair | sign-off placement |
 | utilization | tile 70%, top 60% of the core less the keep-out | outline from 69.4% and 60% before layout; tile 75.3% routed | floorplan reports |
@@ -46,7 +46,7 @@ sign-off run. Bench figures come from the ten bench runs and `every_tile`.
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
 | line and branch coverage | 90% | 98.9% lines, 97.6% branches (top); 97.9%, 95.3% (tile) | sign-off coverage |
 | mutants | 85% and 70% | 86.7% and 100% (top); 86.7% and 80% (tile) | sign-off mutants |
-| equivalence of layout and RTL | proved | tile routed and top placed proved | `make equiv` |
+| equivalence of layout and RTL | proved | both routed levels proved, and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, run top-5 |
 
 What is closed and what is open
 -------------------------------
@@ -75,8 +75,10 @@ Open:
   routing may call for RTL changes. The outline that the routed areas give
   (tile core 7,154 um2 from 5,008 um2 at 70%, die core 91,058 um2 from
   53,675 um2 at 60% plus the keep-out) is larger than today's.
-- Flat timing across both levels, the crossbar path and the top's IR drop
-  wait for a routed top.
+- Flat timing across both levels (setup -236.1 ps at SS, hold -37.1 ps at
+  FF) and the crossbar path (-236.1 ps) fail on the unfinished routing
+  (`runs/own_checks.rst`). The top's static drop is 8.25% against its 2.25%
+  share, so its mesh of M8 and M9 and the stacks to the tiles need rework.
 - Four mutants survive at the top and their equivalence is argued, not proved
   (`tb/README.rst`).
 - The power-up reset needs `rst_n` held 40 gclk cycles after `ring_rst_n`
