@@ -17,3 +17,25 @@ from the committed files gave the same figures as runs tile-6 and top-3.
 
 The mutant survivors are listed in signoff/pending. Routing, clock trees and
 the full sign-off were not part of this run.
+
+Routed landing check
+--------------------
+
+``bash .ci/run`` ran again on a fresh clone of commit 3da2198, which routes
+both levels, and returned 0 after 55 minutes 40 seconds. The rebuilt tile and
+top DEFs are byte for byte those of runs tile-7 and top-5, and the top's
+detailed routing stops at the same 900,570 markers.
+
+.. code-block:: text
+
+   FLOORPLAN CHECK PASS (both levels)
+   SIGNOFF PARTIAL tsu_tile (layout): grid, routing, slack, constrained, sdc pass
+   OPEN  slack        28 of 36 items passed, 352 s          (tsu_top, listed)
+   OPEN  routing      4 of 45 items passed, 539 s           (tsu_top, listed)
+   SIGNOFF PARTIAL tsu_top (layout): grid, constrained, sdc pass; open: routing, slack
+
+The run proved the placed netlists equal to the RTL, since make picked the
+equivalence stage while no database existed yet. Commit a2203ab names the
+routed stage, which proves both levels in 6 s each when run alone; the whole
+check has not been run again since that change. The tile's layout sign-off
+took 8.7 minutes and the top's 15.5, most of it in the constraint checks.
