@@ -1,7 +1,7 @@
 package tsu_pkg;
 
   // tile count, 7 to 14
-  localparam int NUM_TILES = 9;
+  localparam int NUM_TILES = 8;
 
   // widths
   localparam int TRIANGLE_WIDTH = 400;

@@ -48,10 +48,10 @@ $(SCAN_OUT)/top/chains.txt: FORCE
 	  status=$$?; cat $@; exit $$status
 
 scan-top: scan-models $(SCAN_OUT)/top/chains.txt
-	$(call scan_shift,$(SCAN_OUT)/top,tsu_top,10,$(SCAN_OUT)/top/netlist.v $(SCAN_OUT)/top/tile_stand_in.v)
+	$(call scan_shift,$(SCAN_OUT)/top,tsu_top,9,$(SCAN_OUT)/top/netlist.v $(SCAN_OUT)/top/tile_stand_in.v)
 
 # the whole top with every tile's netlist, about 17 minutes and 5.4 GB
 scan-top-flat: scan-models $(SCAN_OUT)/top/chains.txt
 	@mkdir -p $(SCAN_OUT)/top_flat
 	@cp $(SCAN_OUT)/top/chains.hex $(SCAN_OUT)/top_flat/chains.hex
-	$(call scan_shift,$(SCAN_OUT)/top_flat,tsu_top,10,$(SCAN_OUT)/top/netlist.v $(SCAN_OUT)/top/tile.v)
+	$(call scan_shift,$(SCAN_OUT)/top_flat,tsu_top,9,$(SCAN_OUT)/top/netlist.v $(SCAN_OUT)/top/tile.v)
