@@ -14,7 +14,7 @@ module tsu_broadcast
 );
 
   localparam int BUS_WIDTH = TRIANGLE_WIDTH + SEQ_WIDTH;
-  localparam int TILES_PER_COPY = 3;
+  localparam int TILES_PER_COPY = 2;
   localparam int COPIES = (NUM_TILES + TILES_PER_COPY - 1) / TILES_PER_COPY;
 
   logic [NUM_TILES-1:0]             load_first;
@@ -32,8 +32,8 @@ module tsu_broadcast
     .data_out(bus_first)
   );
 
-  // second stage, one copy beside each group of three tiles, loaded only for its own tiles, since a tile
-  // reads vtx_data only in the cycle of its vtx_load
+  // second stage, one copy for each pair of ring neighbours, which share a column or a row in the floorplan,
+  // loaded only for its own tiles, since a tile reads vtx_data only in the cycle of its vtx_load
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
     localparam int FIRST = c * TILES_PER_COPY;
     localparam int LAST = (FIRST + TILES_PER_COPY > NUM_TILES) ? NUM_TILES - 1 : FIRST + TILES_PER_COPY - 1;
