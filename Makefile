@@ -153,7 +153,7 @@ build/tile/views/tsu_tile_%.lib: build/tile/stamps/views.sum
 TILE_VIEWS := build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib
 TILE_FAST_VIEW := build/tile/views/tsu_tile_FF.lib
 TOP_BLOCK_ENV = TILE_LEF=build/tile/views/tsu_tile.lef TILE_LIB=build/tile/views/tsu_tile_SS.lib TILE_LIB_FAST=$(TILE_FAST_VIEW) \
-  TILE_CELL_AREA=$$(awk '/cells with growth/ {print $$4}' build/tile/reports/floorplan.txt)
+  TILE_CELL_AREA=$$(awk '/routed cells \(frozen\)/ {print $$4}' build/tile/reports/floorplan.txt)
 synth-top: build/top/synth.v
 build/top/stamps/synth.sum: STAMP_SETTINGS = $(DONT_USE) $(SS_LIBS)
 build/top/stamps/synth.sum: $(TOP_SYNTH_RTL) $(TILE_VIEWS) constraints/tsu_top.sdc tools/synth.tcl FORCE

@@ -1,8 +1,10 @@
 source flow/tile/open.tcl
 
-# outline from 70% utilization of the core, counting the scan flops and the clock tree ahead of time
+# outline frozen from 70% utilization of the core by the routed tile's cells (run tile-7, 5,007.95 um2); the
+# synthesized cells with their scan and clock tree growth are reported beside it
 set utilization 0.70
-set die_width 57.024
+set routed_cell_area 5007.95
+set die_width 62.208
 set margin 0.54
 
 set synthesized_cells [llength [$block getInsts]]
@@ -24,7 +26,7 @@ foreach inst [$block getInsts] {
 set tree_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set tree_growth [expr {2.0 * ceil($flops / 12.0) * [$tree_buffer getWidth] * [$tree_buffer getHeight] / 1e6}]
 
-set core_area [expr {($cell_area + $scan_growth + $tree_growth) / $utilization}]
+set core_area [expr {$routed_cell_area / $utilization}]
 
 # die edges on a 1.728 um by 2.16 um grid, so that every routing layer's tracks line up in mirrored copies
 set die_height [expr {2.16 * ceil(($core_area / ($die_width - 2 * $margin) + 2 * $margin) / 2.16)}]
@@ -47,10 +49,11 @@ puts $report [format "synthesized area       %9.1f um2" $cell_area]
 puts $report [format "scan growth            %9.1f um2" $scan_growth]
 puts $report [format "clock tree growth      %9.1f um2" $tree_growth]
 puts $report [format "cells with growth      %9.1f um2" [expr {$cell_area + $scan_growth + $tree_growth}]]
+puts $report [format "routed cells (frozen)  %9.1f um2" $routed_cell_area]
 puts $report [format "core needed at %2.0f%%    %9.1f um2" [expr {100 * $utilization}] $core_area]
 puts $report [format "die                    %9.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                   %9.3f x %.3f um = %.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
-puts $report [format "utilization at outline %9.1f %%" [expr {100 * ($cell_area + $scan_growth + $tree_growth) / ($core_width * $core_height)}]]
+puts $report [format "utilization at outline %9.1f %%" [expr {100 * $routed_cell_area / ($core_width * $core_height)}]]
 close $report
 
 write_db $::env(OUT_DB)
