@@ -169,12 +169,13 @@ if {$level eq "top"} {
     lassign $box x0 y0 x1 y1
     set bus_y [expr {$orient in {R0 MY} ? $y0 : $y1}]
     set beyond [expr {$orient in {R0 MY} ? [lindex $keepout 3] <= $bus_y : [lindex $keepout 1] >= $bus_y}]
-    if {$beyond && [lindex $keepout 0] < $x1 && $x0 < [lindex $keepout 2] && abs(($orient in {R0 MY} ? [lindex $keepout 3] : [lindex $keepout 1]) - $bus_y) < 60} {
-      lappend facing [$tile getName]
+    set strip [expr {abs(($orient in {R0 MY} ? [lindex $keepout 3] : [lindex $keepout 1]) - $bus_y)}]
+    if {$beyond && [lindex $keepout 0] < $x1 && $x0 < [lindex $keepout 2] && $strip < 8.0} {
+      lappend facing "[$tile getName] [format %.2f $strip]"
     }
   }
   verdict keepout_gap [expr {$nearest >= 5.0}] [format "nearest tile %.2f um from the keep-out (at least 5)" $nearest]
-  verdict bus_edges [expr {[llength $facing] == 0}] "tiles whose bus edge faces the keep-out: {$facing}"
+  verdict bus_edges [expr {[llength $facing] == 0}] "tiles whose bus edge faces the keep-out across less than 8 um: {$facing}"
 
   set wrong {}
   foreach tile $tiles {

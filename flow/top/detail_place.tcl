@@ -4,7 +4,7 @@ estimate_parasitics -placement
 
 # a buffer at every port, then slew, capacitance and fanout repair
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
-repair_design
+repair_design -max_wire_length 1000
 
 # setup repair under ideal clocks, held to the 70% that the floorplan check allows; the check counts a tile by its
 # cells, the repair by its outline

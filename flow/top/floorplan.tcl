@@ -1,8 +1,9 @@
 source flow/top/open.tcl
 
-# die from 60% utilization: the top's cells with their scan and tree growth and every tile's cells, over the
-# core less the keep-out; a tile counts its cells as its own floorplan did (synthesized cells and growth)
+# die frozen from 60% utilization: the routed cells of the top (run top-4, 8,602.97 um2) and of every tile, over the
+# core less the keep-out; the synthesized cells with their scan and tree growth are reported beside them
 set utilization 0.60
+set routed_top_cells 8602.97
 set keepout_size 40.0
 set margin 1.08
 
@@ -26,7 +27,7 @@ foreach inst [$block getInsts] {
 set tree_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set tree_growth [expr {2.0 * ceil($flops / 12.0) * [$tree_buffer getWidth] * [$tree_buffer getHeight] / 1e6}]
 set tile_cells $::env(TILE_CELL_AREA)
-set all_cells [expr {$top_cells + $scan_growth + $tree_growth + [llength $tiles] * $tile_cells}]
+set all_cells [expr {$routed_top_cells + [llength $tiles] * $tile_cells}]
 set core_area [expr {$all_cells / $utilization + $keepout_size * $keepout_size}]
 
 # die of 1.25:1 around that core, on the tile's 1.728 um by 2.16 um grid
@@ -51,77 +52,76 @@ set tile_master [[ord::get_db] findMaster tsu_tile]
 set tile_width [expr {[$tile_master getWidth] / 1000.0}]
 set tile_height [expr {[$tile_master getHeight] / 1000.0}]
 set clearance 5.0
-set column_channel 3.456
+# the north row's five tiles fill the width with one grid step between them
+set column_channel 1.728
 set least_channel 4.32
 set pitch [expr {$tile_width + $column_channel}]
 set core_east [expr {$die_width - $margin}]
 
-# the bus channel takes the spare height up to 12 um, since the buses' repeaters stand there, and leaves the
-# least strip along the north edge, where tiles mirrored away from the keep-out bring their bus pins
+# the bus channel takes the spare height up to 12 um, since the broadcast copies and repeaters stand there; the
+# north row stands against the core's north edge, so that no row lies between the input pins and the tiles, and
+# the rest of the height is a strip under the south row
 set spare [expr {$die_height - 2 * $margin - 2 * $tile_height}]
-set above_keepout [expr {[lindex $keepout 3] + $clearance - $margin - $tile_height}]
-set bus_channel [expr {min(12.0, 2.16 * floor(($spare - $least_channel) / 2.16 + 1e-6))}]
-set north_strip [expr {$spare - $bus_channel}]
-if {$bus_channel < max($least_channel, $above_keepout) - 1e-6 || $north_strip < $least_channel - 1e-6} {
-  error [format "floorplan: two rows of %.3f um tiles leave %.2f um for a bus channel of %.2f um and a north strip of at least %.2f um" $tile_height $spare $bus_channel $least_channel]
+set bus_channel [expr {min(12.0, 2.16 * floor($spare / 2.16 + 1e-6))}]
+set south_strip [expr {$spare - $bus_channel}]
+if {$bus_channel < $least_channel - 1e-6} {
+  error [format "floorplan: two rows of %.3f um tiles leave %.2f um for a bus channel of at least %.2f um" $tile_height $spare $least_channel]
 }
-set south_y $margin
-set north_y [expr {$margin + $tile_height + $bus_channel}]
+set south_y [expr {$margin + $south_strip}]
+set north_y [expr {$south_y + $tile_height + $bus_channel}]
 
-# south row: tiles west of the hub from the core's west edge, tiles east of it from the clearance
+# south row: tiles west of the hub from the core's west edge, and as many east of the clearance as fit, packed
+# against the core's east edge, so that the hub between them takes the spare width
 set west_limit [expr {[lindex $keepout 0] - $clearance}]
 set west_x [expr {1.728 * ceil($margin / 1.728)}]
 set west_count [expr {int(($west_limit - $west_x + $column_channel) / $pitch)}]
-set east_x [expr {1.728 * ceil(([lindex $keepout 2] + $clearance) / 1.728)}]
-set east_count [expr {int(($core_east - $east_x + $column_channel) / $pitch)}]
+set east_limit [expr {[lindex $keepout 2] + $clearance}]
+set east_count [expr {int(($core_east - $east_limit + $column_channel) / $pitch)}]
+set east_x [expr {1.728 * floor(($core_east - $east_count * $pitch + $column_channel) / 1.728 + 1e-6)}]
 
-# north row: the westmost start that leaves the fewest tiles over the keep-out, since those are mirrored away
-# from it and bring their buses round by the north strip
+# north row from the core's west edge; every tile faces the bus channel, and a tile over the keep-out brings its
+# pins up to M6 and M7 in the strip between them, which is why that strip must be at least 8 um
 set north_count [expr {int(($core_east - $margin + $column_channel) / $pitch)}]
-set north_length [expr {$north_count * $pitch - $column_channel}]
-set north_start ""
-set fewest 1e9
-for {set start $west_x} {$start + $north_length <= $core_east + 1e-6} {set start [expr {$start + 1.728}]} {
-  set over 0
-  for {set column 0} {$column < $north_count} {incr column} {
-    set x [expr {$start + $column * $pitch}]
-    if {$x < [lindex $keepout 2] && $x + $tile_width > [lindex $keepout 0]} {
-      incr over
-    }
-  }
-  if {$over < $fewest} {
-    set fewest $over
-    set north_start $start
-  }
+set north_start $west_x
+set least_strip 8.0
+set strip [expr {$north_y - [lindex $keepout 3]}]
+if {$strip < $least_strip} {
+  error [format "floorplan: the north row's bus edge lies %.2f um above the keep-out, under %.1f um" $strip $least_strip]
 }
 
-# sites in ring order: the south row west of the hub outward, the north row from west to east, then the south row
-# east of the hub back toward it, so that ring neighbours are floorplan neighbours
+# every site, south row then north row
 set sites {}
-for {set column [expr {$west_count - 1}]} {$column >= 0} {incr column -1} {
+for {set column 0} {$column < $west_count} {incr column} {
   lappend sites [list [expr {$west_x + $column * $pitch}] $south_y MX]
 }
-for {set column 0} {$column < $north_count} {incr column} {
-  set x [expr {$north_start + $column * $pitch}]
-  set over [expr {$x < [lindex $keepout 2] && $x + $tile_width > [lindex $keepout 0]}]
-  lappend sites [list $x $north_y [expr {$over ? "MX" : "R0"}]]
-}
-for {set column [expr {$east_count - 1}]} {$column >= 0} {incr column -1} {
+for {set column 0} {$column < $east_count} {incr column} {
   lappend sites [list [expr {$east_x + $column * $pitch}] $south_y MX]
 }
+for {set column 0} {$column < $north_count} {incr column} {
+  lappend sites [list [expr {$north_start + $column * $pitch}] $north_y R0]
+}
 puts [format "floorplan: die %.3f x %.3f um, keep-out {%s}, %d + %d south and %d north sites for %d tiles" $die_width $die_height [lmap value $keepout {format %.3f $value}] $west_count $east_count $north_count [llength $tiles]]
-if {[llength $sites] < [llength $tiles]} {
+if {[llength $sites] != [llength $tiles]} {
   error "floorplan: [llength $tiles] tiles of $tile_width x $tile_height um, and the die holds [llength $sites] sites"
 }
 
-# spare sites are the ones farthest from the hub, dropped from the ring's ends
-set hub_west [expr {$west_count ? $west_x + $west_count * $pitch - $column_channel : $margin}]
-set hub_x [expr {($hub_west + $east_x) / 2}]
-while {[llength $sites] > [llength $tiles]} {
-  set first [expr {abs([lindex $sites 0 0] - $hub_x)}]
-  set last [expr {abs([lindex $sites end 0] - $hub_x)}]
-  set sites [expr {$first > $last ? [lrange $sites 1 end] : [lrange $sites 0 end-1]}]
+# ring order snakes through the columns from west to east, a column's second tile on the side where the next
+# column starts, so that ring neighbours are floorplan neighbours and each pair of ring neighbours shares a
+# column or a row; the broadcast gives each such pair one copy
+set sites [lsort -real -index 0 $sites]
+set ordered_sites {}
+set side $south_y
+while {[llength $sites]} {
+  set first [lindex $sites 0]
+  set mates [lmap site $sites {expr {abs([lindex $site 0] - [lindex $first 0]) < $tile_width / 2 ? $site : [continue]}}]
+  set mates [lsort -real -index 1 [expr {$side == $south_y ? "-increasing" : "-decreasing"}] $mates]
+  foreach site $mates {
+    lappend ordered_sites $site
+    set sites [lsearch -all -inline -not -exact $sites $site]
+    set side [lindex $site 1]
+  }
 }
+set sites $ordered_sites
 
 set ordered [lsort -command {apply {{a b} {
   regexp {g_tile\\?\[(\d+)\\?\]} [$a getName] -> first
@@ -189,17 +189,18 @@ set report [open $::env(REPORTS)/floorplan.txt w]
 puts $report [format "top synthesized area     %9.1f um2 (%d flops)" $top_cells $flops]
 puts $report [format "top scan growth          %9.1f um2" $scan_growth]
 puts $report [format "top clock tree growth    %9.1f um2" $tree_growth]
-puts $report [format "tile cells with growth   %9.1f um2 x %d" $tile_cells [llength $tiles]]
+puts $report [format "top routed cells (frozen) %8.1f um2" $routed_top_cells]
+puts $report [format "tile routed cells        %9.1f um2 x %d" $tile_cells [llength $tiles]]
 puts $report [format "all cells                %9.1f um2" $all_cells]
 puts $report [format "core needed at %2.0f%%      %9.1f um2 with the keep-out" [expr {100 * $utilization}] $core_area]
 puts $report [format "die                      %9.3f x %.3f um (%.4f:1)" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "keep-out                 {%s}" [lmap value $keepout {format %.3f $value}]]
 puts $report [format "tile                     %9.3f x %.3f um" $tile_width $tile_height]
 puts $report [format "south row                y %.3f um, %d west and %d east of the hub, x from %.3f and %.3f um" $south_y $west_count $east_count $west_x $east_x]
-puts $report [format "north row                y %.3f um, %d tiles, x from %.3f um, %d over the keep-out" $north_y $north_count $north_start $fewest]
-puts $report [format "hub                      x %.3f to %.3f um, y %.3f to %.3f um" $hub_west $east_x $south_y [expr {$south_y + $tile_height}]]
+puts $report [format "north row                y %.3f um, %d tiles, x from %.3f um, %.3f um above the keep-out" $north_y $north_count $north_start $strip]
+puts $report [format "hub                      x %.3f to %.3f um, y %.3f to %.3f um" [expr {$west_x + $west_count * $pitch - $column_channel}] $east_x $margin [expr {$south_y + $tile_height}]]
 puts $report [format "bus channel              %9.3f um, column channel %.3f um" $bus_channel $column_channel]
-puts $report [format "north strip              %9.3f um" $north_strip]
+puts $report [format "south strip              %9.3f um" $south_strip]
 puts $report [format "keep-out clearance       %9.3f um to the nearest tile" $nearest]
 puts $report "tiles                    [lmap tile $ordered {format {%s %s %s} [$tile getName] [lmap value [lrange [$tile getLocation] 0 1] {format %.3f [expr {$value / 1000.0}]}] [$tile getOrient]}]"
 close $report

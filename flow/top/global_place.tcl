@@ -56,8 +56,14 @@ set prefixes {}
 for {set port 0} {$port < 4} {incr port} {
   dict set prefixes port$port [list "g_port\[$port\].u_port_stage." "u_crossbar.g_port\[$port\]."]
 }
-dict set prefixes core {u_reorder. u_input_stage. u_distributor. u_broadcast.u_first. u_broadcast.g_copy[0]. u_broadcast.load_first u_broadcast.vtx_load}
-dict set prefixes channel {u_broadcast.g_copy[1]. u_broadcast.g_copy[2].}
+dict set prefixes core {u_reorder. u_input_stage. u_distributor. u_broadcast.u_first. u_broadcast.load_first u_broadcast.vtx_load}
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {g_tile\\?\[(\d+)\\?\]} [$inst getName] -> tile]} {
+    dict set tiles $tile $inst
+    dict set prefixes copy[expr {$tile / 2}] [list "u_broadcast.g_copy\[[expr {$tile / 2}]\]."]
+  }
+}
 
 set members {}
 foreach inst [$block getInsts] {
@@ -95,7 +101,7 @@ proc group_area {insts} {
 }
 set port_area [tcl::mathfunc::max {*}[lmap port {0 1 2 3} {group_area [dict get $members port$port]}]]
 set port_width [expr {($hub_east - $hub_west) / 4}]
-set port_density 0.5
+set port_density 0.35
 set port_north [expr {2.16 * round(min([lindex $keepout 1] - 12.0, $hub_south + $port_area / $port_density / $port_width) / 2.16)}]
 set boxes {}
 for {set port 0} {$port < 4} {incr port} {
@@ -103,7 +109,20 @@ for {set port 0} {$port < 4} {incr port} {
   dict set boxes port$port [list [list $west $hub_south [expr {$west + $port_width}] $port_north]]
 }
 dict set boxes core [list [list $hub_west $port_north $hub_east [lindex $keepout 1]] [list $hub_west [lindex $keepout 1] [lindex $keepout 0] $hub_north]]
-dict set boxes channel [list [list $hub_east $hub_north [expr {[$core xMax] / double($dbu)}] $channel_north]]
+# each broadcast copy in the bus channel along its two tiles' bus edges, above the keep-out where it reaches
+dict for {tile inst} $tiles {
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu)}]
+  set east [expr {[$box xMax] / double($dbu)}]
+  set copy copy[expr {$tile / 2}]
+  if {[dict exists $boxes $copy]} {
+    lassign [lindex [dict get $boxes $copy] 0] other_west south other_east
+    set west [expr {min($west, $other_west)}]
+    set east [expr {max($east, $other_east)}]
+  }
+  set south [expr {$east > [lindex $keepout 0] && $west < [lindex $keepout 2] ? max($hub_north, [lindex $keepout 3]) : $hub_north}]
+  dict set boxes $copy [list [list $west $south $east $channel_north]]
+}
 
 set report [open $::env(REPORTS)/regions.txt w]
 dict for {group boxes_of_group} $boxes {

@@ -9,8 +9,9 @@ set_global_routing_layer_adjustment M4-M7 0.2
 # goes on with that overflow, which the congestion report and the run records measure
 global_route -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose -allow_congestion
 
+# hold only: setup repaired on global-route wires, which detour around the crowded hub, buffers paths that are
+# short enough once routed and crowds the hub further; setup is judged on the routed wires
 estimate_parasitics -global_routing
-repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -4,9 +4,9 @@ lassign [hub_box] hub_west hub_south hub_east hub_north
 set hub_x [expr {($hub_west + $hub_east) / 2}]
 set hub_y [expr {($hub_south + $hub_north) / 2}]
 
-# input port on the north edge over the hub
+# input port along the whole north edge, so that its wires cross the north row over every tile
 set pa_ports [lmap port [get_ports {pa_valid pa_ready pa_data[*]}] {get_full_name $port}]
-set_io_pin_constraint -pin_names $pa_ports -region [format "top:%.3f-%.3f" $hub_west $hub_east]
+set_io_pin_constraint -pin_names $pa_ports -region top:*
 
 # scan-converter ports on the south edge in port order, centred under the hub as far as pitch allows; a port
 # takes the span that its pins fill at two tracks apart on M5 and M7
