@@ -73,3 +73,10 @@ ir-split:
 	@mkdir -p $(CHECKS_OUT)
 	@python3 scripts/ir_split.py --tile-report $(IR_TILE_REPORT) --top-report $(IR_TOP_REPORT) > $(CHECKS_OUT)/ir_split.txt; \
 	  status=$$?; cat $(CHECKS_OUT)/ir_split.txt; exit $$status
+
+# sign-off feed points of the assumed bumps, from the routed top's M9 straps; the file is committed, so that
+# sign-off reads the same points on every machine
+.PHONY: bumps
+bumps: build/top/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py build/top/final.def > signoff/tsu_top.bumps.toml.new
+	@mv signoff/tsu_top.bumps.toml.new signoff/tsu_top.bumps.toml
