@@ -34,8 +34,8 @@ Ports of tsu_top
    ring_out_addr       out   8      rclk     west
    ring_out_data       out   32     rclk     west   read data for reads, write data for writes
    scan_en             in    1      shift    west   scan shift enable, 0 in functional mode
-   scan_in             in    10     shift    west   chain inputs (``NUM_TILES`` + 1)
-   scan_out            out   10     shift    west   chain outputs
+   scan_in             in    9      shift    west   chain inputs (``NUM_TILES`` + 1)
+   scan_out            out   9      shift    west   chain outputs
    ==================  ====  =====  =======  =====  =============================================
 
 Port K = 0 is the westmost of the four scan-converter ports on the south
@@ -78,7 +78,7 @@ Register ring
 A packet is sampled at ``ring_in_*`` at each ``rclk`` edge at which
 ``ring_in_valid`` is high. There is no flow control. A packet sampled at
 edge n leaves on ``ring_out_*`` between edges n + ``NUM_TILES`` + 5 and
-n + ``NUM_TILES`` + 6, which is 14 ``rclk`` cycles with nine tiles.
+n + ``NUM_TILES`` + 6, which is 13 to 14 ``rclk`` cycles with eight tiles.
 Packets leave in the order they entered. A write leaves unchanged. A read
 leaves with ``ring_out_data`` replaced by the value of the register it
 addresses, or zero for an address that no register occupies. A write that

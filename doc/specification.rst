@@ -9,17 +9,17 @@ every scan converter whose screen interleave the box touches. The block runs
 on ``gclk`` at 1.44 GHz. Its configuration is written over a register ring on
 ``rclk`` at 200 MHz, which is asynchronous to ``gclk``.
 
-``NUM_TILES`` is 9 and is set in the RTL package ``tsu_pkg``. The
+``NUM_TILES`` is 8 and is set in the RTL package ``tsu_pkg``. The
 architecture accepts 7 to 14 and asks for the count whose placed cell total
 comes nearest 333,000. The first synthesis gave 30,757 cells for a tile,
-which became 32,893 once placed with scan flops and repair, against the
-25,000 that the plan estimated. The top's own logic gave 29,341 cells with
-twelve tiles. Nine tiles and the smaller top give about 296,000 tile cells
-and, with the top's placed cells, about 330,000 to 340,000 in all, while ten
-tiles would already place about 329,000 in the tiles alone. The planned size
-per tile is therefore corrected to about 33,000 placed cells, and the block
-sustains 9/16 triangles per cycle. Every tile starts a triangle every 16 cycles, so the
-block sustains ``NUM_TILES``/16 triangles per cycle. The port signals, the
+against the 25,000 that the plan estimated, and nine tiles were chosen from
+the placed counts. The routed tile then held 34,572 placed cells after its
+clock trees and repair, and the first routed top 55,458 of its own, so nine
+tiles placed 366,606 cells. Eight tiles give about 8 x 34,572 + 55,000, or
+332,000, which is nearest the plan's total. The planned size per tile is
+therefore corrected to about 34,500 placed cells. Every tile starts a
+triangle every 16 cycles, so the block sustains ``NUM_TILES``/16, that is
+0.5, triangles per cycle. The port signals, the
 register map and the ordering rules that verification needs are in
 *Boiro-TSU interface*. This document gives the arithmetic, the processing
 order, the clocking and the derivations.
