@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by engineers who had no part in it
 and had only the requirements and the plan. A second review of the plan
-followed with six more cases. Every finding below changed the plan or the
+followed with six more cases, and a third review took the changes that the
+first routed top called for (eight tiles, the two-row arrangement with a hub
+two sites wide, result pins over the tile, one broadcast copy for each pair
+of tiles, and the grid of M8 and M9), with cases L1 to L5. Every finding below changed the plan or the
 specification, and each names the test or run that covers it. A run named
 ``+test=NAME`` is a run of the top-level testbench.
 
@@ -140,3 +143,45 @@ specification, and each names the test or run that covers it. A run named
      - Top node and tiles leave reset at the same edge, and ``ring_in_*``
        passes a four-stage delay matching the retiming.
      - ``+test=reset_ring`` (a packet in the first cycle after the reset)
+   * - L1
+     - The static drop of the new grid was estimated with only the tiles'
+       power. The top's own cells are 17.7% of the cell area, which at the
+       same power density takes 1.8% to about 2.19% of the 2.25% share.
+     - medium
+     - The top's cells have their rails, M5 straps and stacks to M8 in the
+       same grid, and the drop is judged by sign-off at the workload's
+       power with every cell.
+     - sign-off ir of the top; ``make ir-split``
+   * - L2
+     - The north row at y = 139.296 um lies 12 nm off the top's M2 tracks,
+       and the mirrored south row's top edge off both M2 and M4.
+     - low
+     - None needed: a tile's only pins on horizontal layers are its west
+       pins on M4, and each row stands on the M4 grid or half a pitch off
+       it when mirrored, as the tiles' M4 tracks require.
+     - detailed routing finds an access point for every tile pin (no
+       DRT-0073)
+   * - L3
+     - The plan's crossbar budget of about 285 um of wire no longer holds:
+       from the north-east tile's farthest result pin to port 0 is about
+       512 um, 119 um of it over the tile.
+     - low
+     - The tile drives each result wire from a BUFx12f, and the top's
+       repair buffers it where rows allow. The one-cycle path is judged on
+       the routed wires.
+     - sign-off slack; ``make crossbar``
+   * - L4
+     - The keep-out's distance to the nearest south tile was given as 63 um;
+       the south-west tile ends 29.8 um from it.
+     - low
+     - Corrected in *Boiro-TSU floorplan*; the floorplan script and check
+       compute every tile's clearance.
+     - floorplan check
+   * - L5
+     - The input pins stand on the die's edge 1.1 um above the north tiles,
+       so a pin on M5 has no room to turn before the tiles' M5 obstruction.
+     - low
+     - The input pins may use M5 and M7; a pin on M5 is left by a via to M6
+       in the strip above the tiles.
+     - detailed routing markers along the north edge (none in run top-6)
+

@@ -1,16 +1,17 @@
 Boiro-TSU floorplan
 ===================
 
-The die holds nine copies of the hardened setup tile in two rows. The north
-row holds five tiles across the whole width. The south row holds four, one
-west of the hub and three east of it. The hub is the gap in the south row
-around the 40 x 40 um keep-out for the engine's thermal sensor and process
-monitor, and it holds all of the top's own logic: input stage, distributor,
-vertex broadcast, reorder, crossbar, port stages and the top ring node. The
-two rows face each other across a bus channel, where the tiles' bus pins
-lie. Tiles are never rotated.
+The die holds eight copies of the hardened setup tile in two rows. The north
+row holds five tiles across the whole width and faces south. The south row
+holds three, mirrored to face north: one west of the keep-out and two against
+the die's east edge. Between the rows runs a bus channel of 12 um. The hub is
+the gap in the south row around the 40 x 40 um keep-out for the engine's
+thermal sensor and process monitor, two tile sites wide, and it holds all of
+the top's own logic but the broadcast copies, which stand in the bus channel.
+Tiles are never rotated.
 
-The figures below come from runs tile-6 and top-3 (``runs/README.rst``) and
+The outline was frozen at RTL freeze from the routed areas of the first full
+pass (runs tile-7 and top-4), as the plan defines it. The figures below come
 from the floorplan scripts (``flow/tile/floorplan.tcl`` and
 ``flow/top/floorplan.tcl``), which write them to
 ``build/tile/reports/floorplan.txt`` and ``build/top/reports/floorplan.txt``.
@@ -18,118 +19,95 @@ from the floorplan scripts (``flow/tile/floorplan.tcl`` and
 Tile
 ----
 
-The tile's outline comes from 70% utilization of its core, counting the
-synthesized cells together with the growth that scan and the clock tree will
-bring. Scan growth is the exact area difference of every DFFHQN and its SDFH
-twin. The clock tree is taken as two levels of one BUFx4 for every twelve
-sinks.
+The tile's core comes from 70% utilization by the routed tile's cells.
 
 =============================  ==============
-Synthesized cells              29,566
-Flops                          5,141
-Synthesized area               4,189.2 um2
-Scan growth                    374.8 um2
-Clock tree growth              87.6 um2
-Cells with growth              4,651.6 um2
-Core needed at 70%             6,645.1 um2
-Die                            57.024 x 120.960 um
-Core (0.54 um margin)          55.944 x 119.880 um = 6,706.6 um2
-Utilization at the outline     69.4%
+Routed cells (run tile-7)      5,007.95 um2
+Core needed at 70%             7,154.2 um2
+Die                            62.208 x 118.800 um
+Core (0.54 um margin)          61.128 x 117.720 um = 7,196.0 um2
+Utilization at the outline     69.6%
+Routed cells (run tile-8)      5,020.4 um2, 69.8%
 =============================  ==============
 
 The die's edges lie on a grid of 1.728 um by 2.16 um, on which the tracks of
-M2 to M7 repeat, so that mirrored copies keep the top's tracks. The width is
-the free parameter. It is set to 57.024 um by the top's arrangement below,
-and the height then follows from the area and is rounded up to the grid,
-which is why the outline sits at 69.4% rather than 70%.
+M2 to M7 repeat. The width is the free parameter. It is the widest that lets
+five tiles stand in the top's north row with one grid step between them, and
+the height follows from the area.
 
-The tile routes on M2 to M5. Rails run on M1 and M2, and straps of 0.12 um
-at a pitch of 5.4 um on M5 are also the tile's supply pins. The 826 pins of
-the vertex bus, the result bus, ``tile_credit``, ``res_pop`` and
-``cfg_quiesce`` lie on M3 and M5 along the south edge, two tracks apart,
-where about 1,300 fit. Clocks, resets, scan, ring and ``tile_id`` lie on M4
-along the west edge.
+The tile routes on M2 to M5. Rails run on M1 and M2, and straps of 0.12 um at
+a pitch of 5.4 um on M5 are also the tile's supply pins. The 410 pins of the
+vertex bus, ``res_pop``, ``cfg_quiesce`` and ``tile_credit`` lie on M3 and
+M5 along the south edge. The 418 result pins (``res_valid``, ``res_data``,
+``res_ports``, ``res_seq``) are M5 shapes spread over the whole tile on a
+grid of 1.728 um by 8.64 um between the straps. The top reaches them from M6
+above the tile, so that each result wire leaves the tile at its own place
+instead of through the bus channel. Every output port is driven by a BUFx12f,
+since the result wires run up to about 500 um over other tiles. Clocks,
+resets, scan, ring and ``tile_id`` lie on M4 along the west edge.
 
 Top
 ---
 
-The die is a rectangle of 1.25:1. Its core comes from 60% utilization,
-counted as every standard cell in the die over the core less the keep-out:
+The die is a rectangle of 1.25:1 on the tile's grid. Its core comes from 60%
+utilization, counted as every standard cell in the die over the core less
+the keep-out:
 
 =============================  ==============
-Top's synthesized area         4,697.9 um2 (9,285 flops)
-Top's scan growth              676.9 um2
-Top's clock tree growth        158.0 um2
-Tiles' cells with growth       9 x 4,651.6 um2
-All cells                      47,397.1 um2
-Core needed at 60%             80,595.2 um2 with the keep-out
-Die (1.08 um margin)           321.408 x 257.040 um (1.2504:1)
-Core                           319.248 x 254.880 um = 81,369.9 um2
-Keep-out                       92.493 to 132.493 um in x, 82.816 to 122.816 um in y
+Top's routed cells (run top-4) 8,602.97 um2
+Tiles' routed cells            8 x 5,007.95 um2
+All cells                      48,666.6 um2
+Core needed at 60%             82,710.3 um2 with the keep-out
+Die (1.08 um margin)           324.864 x 259.200 um (1.2533:1)
+Core                           322.704 x 257.040 um = 82,947.8 um2
+Keep-out                       93.702 to 133.702 um in x, 83.680 to 123.680 um in y
 =============================  ==============
 
-The keep-out is centred 35% of the width from the west edge and 40% of the
+The aspect is the nearest to 1.25 that the grid allows at this area. The
+keep-out is centred 35% of the width from the west edge and 40% of the
 height from the south edge, and is both a placement blockage and a routing
 obstruction on M1 to M5. Rows that cross it are cut, so no rail enters it.
 
-Choice of the arrangement
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Arrangement
+~~~~~~~~~~~
 
-With both utilizations fixed, the nine tile outlines take 62,078.6 um2, or
-78% of the core less the keep-out. The rest must hold the hub, the channels
-and the 5 um clearance around the keep-out, whose clear zone runs from
-87.493 to 137.493 um in x and from 77.816 to 127.816 um in y.
+The eight tile outlines take 59,122 um2, 73% of the core less the keep-out.
+Two rows of tiles 118.8 um tall leave 19.44 um of the core's height. The
+bus channel takes 12 um of it, the most that a plain channel may have, and
+the rest is a strip of 7.44 um under the south row. The north row stands
+against the core's north edge, so no row lies between the input pins and the
+tiles, and the input wires come straight down over the north row.
 
-The plan's form, with the hub in the middle one of three rows, does not fit.
-Three rows of tiles need two bus channels of at least 4.32 um, so a tile is
-at most (254.88 - 2 x 4.32) / 3 = 82.08 um tall and then 84.672 um wide, three
-to a row. The clear zone crosses the south and the middle row, which hold one
-tile west of it and two east of it, and the north row holds three. Those are
-nine sites, but the north tile above the hub would face the keep-out with its
-bus edge, and the three rows leave no height for a strip along the north edge
-to which it could be mirrored.
-
-Two rows fit. The south row is cut by the clear zone, and a tile east of it
-starts at 138.240 um on the grid. Three tiles between there and the core's
-east edge at 320.328 um, with two column channels of 3.456 um, are at most
-58.39 um wide, which gives 57.024 um on the grid. A tile of 58.752 um would
-leave room for only two, and eight tiles in all. One tile fits west of the
-clear zone, five fit across the north row (298.944 um of 319.248 um), and
-the tile height from its area is 120.960 um. The two rows take 241.92 um of
-the 254.88 um core height. The 12.96 um left give a bus channel of 8.64 um,
-where the buses' repeaters stand, and a north strip of 4.32 um.
-
-The north row starts at the westmost grid point that leaves one tile over the
-keep-out. That tile is mirrored so that its bus edge faces the north strip,
-and the others face the bus channel. A tile's west pins lie on M4, whose
-tracks repeat every 48 nm, so an unmirrored tile's edge stands on that grid
-and a mirrored one's half a pitch off it. The unmirrored north tiles
-therefore stand 24 nm lower than the mirrored one (run top-4; at 130.680 um
-the router found no access to 412 of their pins).
+Five tiles with the least column channel of 1.728 um fill 317.95 um of the
+core's 322.70 um, so the north row holds five. The keep-out's clear zone
+(5 um around it) leaves 86.9 um of the south row west of it, room for one
+tile, and 185.1 um east of it, room for two. The two east tiles stand
+against the core's east edge, so that the hub between the south row's tiles
+is as wide as possible.
 
 =============================  ==============
-South row                      y = 1.080 um, tiles at x = 1.728, 138.240, 198.720, 259.200 um, MX
-North row                      y = 130.656 um, tiles at x = 12.096, 133.056, 193.536, 254.016 um, R0
-Tile over the keep-out         x = 72.576 um, y = 130.680 um, MX, bus edge on the north strip
-Bus channel                    8.64 um (8.616 um under the unmirrored north tiles)
-Column channel                 3.456 um
-North strip                    4.32 um
-Keep-out clearance             5.747 um to the nearest tile (7.864 um to the north row)
-Hub                            58.752 to 138.240 um in x, 1.080 to 122.040 um in y, 8,014.9 um2 without the keep-out
+North row                      y = 139.296 um, tiles at x = 1.728 + 63.936k um, R0
+South row                      y = 8.520 um, tiles at x = 1.728, 196.992, 260.928 um, MX
+Bus channel                    12.0 um, column channel 1.728 um, strip under the south row 7.44 um
+Hub                            63.936 to 196.992 um in x, 1.080 to 127.320 um in y, 15,197 um2 without the keep-out
+Keep-out clearance             15.6 um to the north row, 29.8 um to the south-west tile
 =============================  ==============
 
-The floorplan script computes the clearance from the placed tiles and stops
-below 5 um. It also stops when the two rows leave less than 4.32 um for the
-bus channel or the north strip, or when the rows hold fewer sites than there
-are tiles.
+The two north tiles over the hub face the keep-out across 15.6 um. Their bus
+pins rise to M6 and M7 in that strip, and M6 and M7 may cross the keep-out,
+so no tile is turned away from it. The floorplan script stops when a bus
+edge faces the keep-out across less than 8 um, which leaves room for the via
+stacks of the pins in front of it. A tile's west pins lie on the top's M4
+tracks only when its edge sits on the 48 nm grid, or half a pitch off it
+when the tile is mirrored in x, and the script places each row so.
 
-Ring order runs from the south row's west tile (tile 0) through the north row
-from west to east (tiles 1 to 5) and back through the south row from east to
-west (tiles 6 to 8), so that ring neighbours are floorplan neighbours and the
-ring ends beside the hub. The second broadcast stage has one copy for each
-three tiles in that order: one for the west tiles and the mirrored tile over
-the keep-out, one for the north row's east tiles and one for the south row's
-east tiles. Scan chain k threads tile k.
+Ring order snakes through the columns from west to east, each column's
+second tile on the side where the next column starts: tile 0 south-west,
+1 above it, 2 and 3 over the hub, 4 north, 5 below it, 6 south-east and 7
+above it. Ring neighbours are floorplan neighbours, and each pair of ring
+neighbours shares a column or, for tiles 2 and 3, the row over the hub. The
+second broadcast stage has one copy for each such pair, in the bus channel
+along the pair's bus edges. Scan chain k threads tile k.
 
 Inside the hub
 ~~~~~~~~~~~~~~
@@ -145,37 +123,38 @@ either side. Logic next to several groups goes with the core group.
 Group         Contents                                           Region
 ============  =================================================  ==========================
 port0..port3  output and skid registers, clock gates, the        a quarter of the hub's width
-              crossbar's select copies, the output inverters     each, under the port's pins,
-                                                                 up to 51.84 um
+              crossbar's select registers and AND-OR gates of    each, under the port's pins,
+              the port                                           at 35% density
 core          reorder, input stage, distributor, first           the hub above the ports and
-              broadcast stage, the west tiles' broadcast copy,   west of the keep-out
-              and the crossbar's gates
-channel       the east tiles' broadcast copies                   the bus channel east of the hub
+              broadcast stage                                    beside the keep-out
+copy0..copy3  the second broadcast stage of a pair of tiles      the bus channel along the
+                                                                 pair's bus edges
 ============  =================================================  ==========================
-
-The crossbar's gates fall to the core because each port's ``room`` signal
-joins the port's logic to the reorder's. The regions of run top-3 held
-494.6 um2 of cells in each port region of 1,008.7 um2, 2,943.0 um2 in the
-core's 3,785.7 um2 and 334.6 um2 in the channel's 1,573.2 um2.
 
 Pins
 ~~~~
 
-``pa_*`` lie on the north edge over the hub, on M5 and M7. ``sconv0`` to
-``sconv3`` lie on the south edge in port order, each in a span of 25 um
-(409 pins two tracks apart on M5 and M7) centred under the hub, from 48.5 to
-148.5 um. The clocks enter on the west edge at the hub's middle height, and
-resets, scan and ring pins take the rest of the west edge, on M4 and M6.
+``pa_*`` lie along the north edge on M5 and M7. ``sconv0`` to ``sconv3``
+lie on the south edge in port order, each in a span of 25 um (409 pins two
+tracks apart on M5 and M7) centred under the hub. The clocks enter on the
+west edge at the hub's middle height, and resets, scan and ring pins take
+the rest of the west edge, on M4 and M6.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
 
-The top routes signals on M2 to M7 and crosses the tiles on M6 and M7.
-Placement estimates every signal wire with the resistance and capacitance of
-M6 and M7, where the buses run. Its own cells have rails on M1 and M2 and
-straps on M5. A mesh of 1.6 um straps at a pitch of 21.6 um on M8 and M9
-carries the supply, the M9 straps are the top's supply pins, and each tile
-joins the mesh by via stacks from M8 down to its M5 straps.
+The top routes signals on M2 to M7 and crosses the tiles on M6 and M7. Its
+own cells have rails on M1 and M2 and straps on M5, stacked to M8. M8 carries
+straps of 2.0 um, the widest that the rules allow, at a pitch of 21.6 um,
+and M9 straps of 2.0 um every 3.0 um, alternating VDD and VSS. The M9 straps
+are the top's supply pins, and each tile joins the mesh by via stacks from
+M8 down to every M5 strap that an M8 strap crosses. Each M8 strap pair
+blocks the M6 tracks under it over the tiles, about 18.5% of M6 there, which
+is why M8 is not denser. The grid is fed at the assumed bumps of *Boiro-TSU
+integration notes*, each bump into every M9 strap of its rail under it
+(``scripts/bump_sources.py`` writes those points for sign-off). A study of
+this grid with only the tiles' power gave 1.8% of static drop, against 4.4%
+with the first pass's straps of 1.6 um at a 21.6 um pitch on both layers.
 
 Scan
 ----
@@ -187,11 +166,10 @@ location. A chain never mixes ``gclk`` and ``rclk`` flops. The tile has four
 chain, each a snake through strips of about 4 um from west to east and back,
 so that it ends near the west pins. A synchronizer's second stage always
 follows its first stage, so no chain ends on a first stage. At the top, the
-``gclk`` flops form nine segments of about 1,003 flops, each behind one
-tile's chains, and the 265 ``rclk`` flops go behind the tiles' ``rclk``
-chains in chain 9. The top's segments follow the tiles, so each tile's scan
-inputs keep the ports that the RTL gives them and the layout proves equal to
-the RTL at the tiles' pins.
+``gclk`` flops form eight segments, each behind one tile's chains, and the
+``rclk`` flops go behind the tiles' ``rclk`` chains in chain 8. The top's
+segments follow the tiles, so each tile's scan inputs keep the ports that
+the RTL gives them and the layout proves equal to the RTL at the tiles' pins.
 ``scan_en`` reaches its loads through a tree of one BUFx4 for each 10 um
 square of loads and one BUFx8 for each 40 um square of those.
 
@@ -217,8 +195,8 @@ arrival of the built tree, so every stage after the tree reads the
 constraints again with the tree in place. In the tile the gates sit about
 130 ps ahead of their registers, which is why the clock-gate enables that
 come from ports get 120 ps less outside the tile than the vertex bus. The
-tile's tree has a latency of 221 ps at SS, 13.3 ps of skew and 25.4 ps of
-clock-pin slew at TT (run tile-7).
+tile's tree has a latency of 212 ps at SS, 11.8 ps of skew and 24.3 ps of
+clock-pin slew at TT (run tile-8).
 
 The tile's Liberty views carry its insertion delay as clock tree paths, so
 the top's tree reaches each tile's clock pin that much ahead of the top's own

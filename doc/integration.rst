@@ -51,8 +51,12 @@ Power
 
 The block's supply enters on M9 from the chip's bump array. The grid was
 designed for bumps of 16 um at a 50 um pitch for each rail, placed over the
-block. The 3% static drop limit is shared out as 0.75% inside a tile and
-2.25% at the top. M8 and M9 carry power only.
+block, with the VDD bumps at (25 + 50i, 25 + 50j) um from the die's
+south-west corner and each VSS bump 25 um east of a VDD bump. Every M9 strap
+of a rail that passes under a bump of that rail is taken to join it. The 3%
+static drop limit is shared out as 0.75% inside a tile and 2.25% at the top.
+M8 and M9 carry power only, and the M9 straps (2 um every 3 um, alternating
+VDD and VSS, vertical) are the block's supply pins.
 
 Timing views
 ------------

@@ -78,6 +78,7 @@ set west_count [expr {int(($west_limit - $west_x + $column_channel) / $pitch)}]
 set east_limit [expr {[lindex $keepout 2] + $clearance}]
 set east_count [expr {int(($core_east - $east_limit + $column_channel) / $pitch)}]
 set east_x [expr {1.728 * floor(($core_east - $east_count * $pitch + $column_channel) / 1.728 + 1e-6)}]
+set hub_west [expr {$west_count ? $west_x + $west_count * $pitch - $column_channel : $margin}]
 
 # north row from the core's west edge; every tile faces the bus channel, and a tile over the keep-out brings its
 # pins up to M6 and M7 in the strip between them, which is why that strip must be at least 8 um
@@ -198,7 +199,7 @@ puts $report [format "keep-out                 {%s}" [lmap value $keepout {forma
 puts $report [format "tile                     %9.3f x %.3f um" $tile_width $tile_height]
 puts $report [format "south row                y %.3f um, %d west and %d east of the hub, x from %.3f and %.3f um" $south_y $west_count $east_count $west_x $east_x]
 puts $report [format "north row                y %.3f um, %d tiles, x from %.3f um, %.3f um above the keep-out" $north_y $north_count $north_start $strip]
-puts $report [format "hub                      x %.3f to %.3f um, y %.3f to %.3f um" [expr {$west_x + $west_count * $pitch - $column_channel}] $east_x $margin [expr {$south_y + $tile_height}]]
+puts $report [format "hub                      x %.3f to %.3f um, y %.3f to %.3f um" $hub_west $east_x $margin [expr {$south_y + $tile_height}]]
 puts $report [format "bus channel              %9.3f um, column channel %.3f um" $bus_channel $column_channel]
 puts $report [format "south strip              %9.3f um" $south_strip]
 puts $report [format "keep-out clearance       %9.3f um to the nearest tile" $nearest]

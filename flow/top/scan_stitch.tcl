@@ -106,6 +106,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set previous [$scan_out getNet]
   set ahead [llength [lmap iterm [$previous getITerms] {if {[$iterm isOutputSignal]} {set iterm} else continue}]]
+
+  # the net keeps the port's name when the port leaves it, and a netlist would then join both under that name
+  $previous rename scan_tiles_$chain
   $scan_out disconnect
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
