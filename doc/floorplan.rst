@@ -212,26 +212,24 @@ The tile routes on M2 to M5 with its clock on M4 and M5, and its M5 straps
 stop at the core's edge, clear of the bus pins along the die's south edge.
 Detailed routing runs until it leaves no marker, and an ECO stage then
 repairs setup and hold on the extracted wires and reroutes what it touched.
-The tile routes clean (run tile-7).
+The tile routes clean (run tile-8).
 
-The top does not route. Global routing of run top-4 leaves 56.1% of the die
-above the capacity that detailed routing can fill, with M3 at 90.6% and M5 at
-87.9% of their tracks in the hub and channels, and M6 and M7 at 65.6% and
-76.3% of theirs over the whole die. Detailed routing stops at 922,253 markers
-on 60,142 nets. The cause is the plan's one-cycle crossbar in the hub's south
-half. All 9 x 418 result wires must reach it, and over the tiles they have
-only M6 in one direction and M7 in the other. The cut east of the hub alone
-takes the result buses of six tiles and the inputs of two broadcast copies,
-about 3,400 wires, against about 4,000 M6 tracks over the die's whole height,
-of which the tiles' supply stacks from M5 to M8 take about a sixth.
-The router finds one cut near the keep-out with 9,037 nets across 5,322
-tracks. ``runs/top_routed.rst`` gives the figures and the changes that the
-next floorplan needs.
+The top routes on M2 to M7 with layer adjustments of 0.45 on M2, 0.3 on M3
+and 0.2 above, which leave the router room for the hub's pins and make the
+global route spread the buses. Its global-route stage repairs hold only,
+since setup repaired on wires that detour round a crowded hub adds buffers
+where the hub is most crowded. The top does not route clean. Global routing
+of run top-6 leaves 117,624 tracks of overflow and detailed routing rests at
+50,321 markers, against 900,570 in the nine-tile floorplan (run top-5). The
+markers lie where the wires into the hub meet, over the keep-out's
+north-east corner and along its east edge, on the first broadcast stage's
+outputs, the copies' outputs and the north tiles' result wires
+(``runs/top_eight_tiles.rst``).
 
 Open points
 -----------
 
-The top's floorplan must change before it can route: the crossbar's gates
-must move toward the bus channel, where the result buses arrive, so that only
-the four ports' 408-bit outputs cross the hub, and the east tiles' buses need
-more room than M6 gives over the tiles. The outline is not frozen.
+The top must still route clean. Moving the first broadcast stage out of the
+keep-out's corner gained little on its own, and a crossbar whose bit slices
+carry their port registers beside them was not tried. The outline is frozen,
+so neither may grow the die.

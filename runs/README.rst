@@ -30,6 +30,8 @@ top-3    detailed placement     +36.5           0.0  +31.6    0.0938       --   
 tile-7   routed, ECO            +11.9           0.0   +9.3         2        0       5,008
 top-4    detailed routing      -256.6     -97,030.0  -42.1   679,947  922,253       8,603
 top-5    detailed routing         n/r           n/r    n/r   638,099  900,570       8,600
+tile-8   routed, ECO             +6.9           0.0   +9.2         0        0       5,020
+top-6    detailed routing      -114.5      -7,874.0   +8.0   117,624   50,321       8,002
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -41,6 +43,13 @@ with SIGNOFF PASS, and run top-4 the top with its trees and the routing that
 does not close (55,458 placed cells of its own). Run top-5 repeats top-4
 with the top's scan segments stitched behind the tiles' chains instead of
 ahead of them; it was not signed off whole, and its area is rounded.
+
+From run tile-8 on there are eight tiles and the outline frozen from the
+routed areas of runs tile-7 and top-4. Run tile-8 is the tile at
+62.208 x 118.800 um with its result pins over the tile (34,650 placed cells),
+signed off with SIGNOFF PASS. Run top-6 is the eight-tile top of
+``top_eight_tiles.rst``; its overflow is the first global route's, before
+the hold repair.
 
 ``signoff.csv`` holds the figures of the tile's passing sign-off run, written
 by the sign-off command's ``--record``; the command's record check compares
@@ -60,3 +69,4 @@ Records:
 - ``tile_routed.rst``: run tile-7, the tile's clock trees, routing, ECO and three sign-off runs.
 - ``top_routed.rst``: run top-4, the top's trees, the tiles' west pins off the track grid, and the congestion.
 - ``own_checks.rst``: flat timing, crossbar, SLVT share and IR split on runs tile-7 and top-4.
+- ``top_eight_tiles.rst``: eight tiles, the frozen outline, the new arrangement and sixteen trials at global and detailed routing; runs tile-8 and top-6.

@@ -203,3 +203,28 @@ far from the crossbar. The IR-drop split takes sign-off's figure as it stands
 and adds no analysis of its own. The default report of the tile is
 ``build/signoff/tsu_tile``, so a run written elsewhere is named through
 ``IR_TILE_REPORT``.
+
+Runs tile-8 and top-6
+---------------------
+
+The same checks on the eight-tile block, the routed tile of run tile-8 and
+the routed top of run top-6 with its 50,321 router markers:
+
+.. code-block:: text
+
+   PASS slvt tile     5894 of   34650 cells SLVT,  17.0% (limit 28%); LVT 14737, RVT 14019
+   PASS slvt top     14953 of   56102 cells SLVT,  26.7% (limit 28%); LVT 15465, RVT 25684
+   PASS slvt block   62105 of  333302 cells SLVT,  18.6% (limit 28%); LVT 133361, RVT 137836; 8 x tile + top
+   setup WNS    -90.2 ps  TNS    -3327.4 ps
+   result bus    -84.6 ps  g_tile[6].u_tile/u_result.res_data[406]$_DFF_P_/QN -> g_port[3].u_port_stage.u_output.g_slice[6].slice_q[406]$_DFF_P_/D
+   gclk arrival spread over both levels:  32.2 ps
+   FAIL flat_timing SS setup WNS -90.2 ps, 2 drivers with some loads missing
+   FAIL flat_timing FF hold WNS +9.9 ps, 2 drivers with some loads missing
+   FAIL crossbar port 3: 1224 endpoints, worst -84.6 ps, g_tile[6].u_tile/u_result.res_data[406]$_DFF_P_ -> g_port[3].u_port_stage.u_output.g_slice[6].slice_q[406]$_DFF_P_
+
+Setup across both levels improved from -236.1 ps to -90.2 ps and hold now
+meets at FF (+9.9 ps), but the two nets that routing leaves open keep both
+flat timing verdicts failing by the rule that every load must be annotated.
+The worst crossbar path runs from the south-east tile at the die's east edge
+to port 3, about 300 um. The top's SLVT share is close to the limit, since
+the repair of the detoured wires swaps many cells to SLVT.

@@ -41,10 +41,13 @@ k      i, north row against the north edge, no strip above it      128,544      
 l      k, one copy for each pair of tiles, hold-only repair at GR  117,624      50,321
 m      l, input stage and first stage along the hub's north side   150,573      152,950
 n      l, global-route layer adjustment 0.1 on M6 and M7           79,412       83,364
-o      l, global-route layer adjustment 0.3 on M6 and M7           184,977      see below
+o      l, global-route layer adjustment 0.3 on M6 and M7           184,977      54,317
+p      l, first broadcast stage in the channel over the hub        105,171      48,812
 =====  ==========================================================  ===========  =========
 
-Trial k was stopped after two passes of its first start. Trial l is what the
+Trial k was stopped after two passes of its first start, and trial p during
+its second start, with 48,812 markers after the first (trial l: 50,357
+after its first start). Trial l is what the
 flow builds (run top-6).
 
 What the trials showed
@@ -84,7 +87,7 @@ down into the hub::
   buf<-tile1.res_data          4,794
   buf<-tile2.res_data          4,171
 
-Not tried: a different home for the first broadcast stage than the core
-region beside the keep-out (trial m moved it with the input stage and made
-things worse), and a crossbar that the ports share in a bit-sliced form with
-the port registers beside the slices.
+Moving the first broadcast stage into the channel over the hub (trial p)
+gained 3% of the markers after the first start, too little to justify a
+change while the rest stays. Not tried: a crossbar that the ports share in a
+bit-sliced form with the port registers beside the slices.

@@ -3,82 +3,82 @@ Boiro-TSU
 
 Boiro-TSU is the conservative triangle setup engine of one shader engine of a
 desktop GPU. It takes one triangle per cycle from primitive assembly, hands
-it to one of nine identical setup tiles, and delivers each setup record (edge
+it to one of eight identical setup tiles, and delivers each setup record (edge
 coefficients, determinant, bounding box, tag and flags) in submission order to
 each of four scan-converter ports whose screen interleave the box touches.
-The tile is hardened once and placed nine times. The top holds the input
+The tile is hardened once and placed eight times. The top holds the input
 stage, the distributor, the vertex broadcast, the reorder, the four-port
 result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 (0.694 ns) at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
 
 ![Routed top, M6 and M7](doc/images/top_routed.png)
 
-The design is **not signed off**. The tile is routed and passes every check
-of the sign-off command. The top is placed with its clock trees, but its
-routing does not close, so its sign-off fails on routing, DRC, LVS, timing
-and electrical checks, each listed in `signoff/pending`.
+The design is **not signed off**. RTL is frozen and the outline is fixed.
+The tile is routed and passes every check of the sign-off command (run
+tile-8). The top is routed with 50,321 router markers left (against 900,570
+before the floorplan was redone), so its sign-off fails on routing, DRC, LVS
+and the checks that read its wires, each listed in `signoff/pending`.
 
 Targets and results
 -------------------
 
-Figures come from commit a2203ab and the runs named in
-`runs/README.rst`: run tile-7 (routed tile) with its sign-off runs, and run
-top-4 (top with clock trees and its unfinished routing) with its first whole
-sign-off run. Bench figures come from the ten bench runs and `every_tile`.
+Figures come from commit e3a2da4 and the runs named in `runs/README.rst`: run
+tile-8 (routed tile) with its sign-off run, and run top-6 (routed top with
+its markers) with its sign-off run. Bench figures come from the eleven bench
+runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +11.9 ps; top -256.6 ps on unfinished wires | sign-off, runs tile-7, top-4 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.3 ps; top -42.1 ps | sign-off, runs tile-7, top-4 |
-| clock-pin slew at TT | at most 60 ps | tile 25.4 ps; top 147.9 ps at 15 pins | sign-off clocks |
-| port register skew | 30 ps | tile 5.9 ps; top 22.0 ps | sign-off clocks |
-| sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 562.5 per 1,000 cycles with 9 tiles, 100.0% | bench `+test=workload` |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.9 ps; top -114.5 ps (input and crossbar paths) on wires with markers | sign-off, runs tile-8, top-6 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.2 ps; top +8.0 ps | sign-off, runs tile-8, top-6 |
+| clock-pin slew at TT | at most 60 ps | tile 24.3 ps; top 29.8 ps | sign-off clocks |
+| port register skew | 30 ps | tile 4.1 ps; top 9.1 ps | sign-off clocks |
+| sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 500.0 per 1,000 cycles with 8 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
-| crossbar in one cycle | tile register to port register | single-cycle paths, -256.6 ps on unfinished wires | run top-4 |
-| SLVT share | at most 28% of cells | tile 16.5%, top 23.1%, block 17.5% (routed) | `make slvt`, runs tile-7, top-4 |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.282%; top 8.25% at the assumed bumps | sign-off ir, runs tile-7, top-4 |
-| routing | no marker | tile 0; top 922,253 router markers (900,570 in run top-5) | runs tile-7, top-4, top-5 |
-| DRC and LVS | clean | tile clean; top 13 failing rules, 114 shorts | sign-off |
-| placed cells | about 333,000 | 9 x 34,572 + 55,458 = 366,606 after trees and repair | sign-off placement |
-| utilization | tile 70%, top 60% of the core less the keep-out | outline from 69.4% and 60% before layout; tile 75.3% routed | floorplan reports |
-| keep-out clearance | at least 5 um | 5.747 um | floorplan check |
+| crossbar in one cycle | tile register to port register | single-cycle paths, -84.6 ps on port 3 on wires with markers | run top-6 |
+| SLVT share | at most 28% of cells | tile 17.0%, top 26.7%, block 18.6% (routed) | `make slvt` |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.242%; top VDD within, VSS 2.47% at the assumed bumps | sign-off ir, runs tile-8, top-6 |
+| routing | no marker | tile 0; top 50,321 router markers | runs tile-8, top-6 |
+| DRC and LVS | clean | tile clean; top 11 failing rules, 517 shorts and 2 opens | sign-off |
+| placed cells | about 333,000 | 8 x 34,650 + 56,102 = 333,302 after trees and repair | sign-off placement |
+| utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas; tile 69.8% routed | floorplan reports |
+| keep-out clearance | at least 5 um | 15.6 um | floorplan check |
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
 | line and branch coverage | 90% | 98.9% lines, 97.6% branches (top); 97.9%, 95.3% (tile) | sign-off coverage |
 | mutants | 85% and 70% | 86.7% and 100% (top); 86.7% and 80% (tile) | sign-off mutants |
-| equivalence of layout and RTL | proved | both routed levels proved, and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, run top-5 |
+| equivalence of layout and RTL | proved | both routed levels proved, and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, sign-off equiv |
 
 What is closed and what is open
 -------------------------------
 
 Closed:
 
-- Specification, interface, integration notes and the design review, each
-  case with the run that covers it; bit-exact model and vector sets.
-- Full RTL at nine tiles and a testbench of eleven runs, passing in Verilator
-  from random starts, in the four-state simulator, and on both levels'
-  netlists in sign-off's gate simulation.
+- Specification, interface, integration notes and the design review (three
+  rounds, the last on the changes for eight tiles), each case with the run
+  that covers it; bit-exact model and vector sets.
+- Full RTL at eight tiles, frozen, and a testbench of eleven runs, passing in
+  Verilator from random starts, in the four-state simulator, and on both
+  levels' netlists in sign-off's gate simulation.
+- The outline, frozen from the routed areas: tile 62.208 x 118.800 um
+  (7,390.3 um2), die 324.864 x 259.200 um (84,204.8 um2).
 - The tile from RTL to GDS: synthesis, scan, clock trees, routing, ECO, fill,
-  GDS and views, with every check of the sign-off command passed (run tile-7).
-- The top through its clock trees, with its GDS merged from the tile's.
+  GDS and views, with every check of the sign-off command passed (run tile-8).
 - Own checks: floorplan and scan targets, scan shift through every chain,
   four-state control outputs after reset, equivalence of layout and RTL.
 
 Open:
 
-- The top does not route (`runs/top_routed.rst`): the result buses of nine
-  tiles cannot reach the crossbar in the hub's south half over M6 and M7, and
-  the hub's cells fill 77% of its area. Its floorplan, and perhaps the
-  crossbar's structure, must change. Every top miss stands in
-  `signoff/pending`.
-- RTL freeze is not declared and the outline is not frozen, since the top's
-  routing may call for RTL changes. The outline that the routed areas give
-  (tile core 7,154 um2 from 5,008 um2 at 70%, die core 91,058 um2 from
-  53,675 um2 at 60% plus the keep-out) is larger than today's.
-- Flat timing across both levels (setup -236.1 ps at SS, hold -37.1 ps at
-  FF) and the crossbar path (-236.1 ps) fail on the unfinished routing
-  (`runs/own_checks.rst`). The top's static drop is 8.25% against its 2.25%
-  share, so its mesh of M8 and M9 and the stacks to the tiles need rework.
+- The top does not route clean (`runs/top_eight_tiles.rst`): 50,321 markers
+  remain where the first broadcast stage's outputs, the copies' outputs and
+  the north tiles' result wires come down into the hub beside the keep-out.
+  Every top miss stands in `signoff/pending`.
+- The top misses setup at SS by 114.5 ps on input paths from the far ends
+  of the north edge, a scan input and one crossbar port, 281 pins exceed the
+  slew limit, and VSS drops 2.47% at the die's north-east corner against the
+  top's 2.25% share (`signoff/pending`, run top-6). Flat timing across both
+  levels misses setup by 90.2 ps at SS and meets hold (+9.9 ps at FF).
+- The top's SLVT share is 26.7%, near the 28% limit.
 - Four mutants survive at the top and their equivalence is argued, not proved
   (`tb/README.rst`).
 - The power-up reset needs `rst_n` held 40 gclk cycles after `ring_rst_n`
@@ -117,6 +117,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build outputs go to
 | `make scan`, `make fourstate`, `make own-checks` | scan shift through every chain, control outputs after reset from an unknown start, flat timing, SLVT share, crossbar path and IR split |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks |
 | `make early-tile`, `make early-top` | early sign-off on the placed DEF |
+| `make bumps` | sign-off's feed points of the assumed bumps, written into `signoff/tsu_top.bumps.toml` from the routed top |
+| `make pictures` | the layout picture of this page |
 | `make test` | model tests and the fused unit's tests |
 | `make bench` | every run of the testbench in Verilator |
 | `make signoff-function` | sign-off of lock, design and bench at both levels |
