@@ -57,3 +57,23 @@ both clocks::
 
 The scan items were first seen to fail on the real tile, after setup repair
 put inverters on a chain, which the script now follows.
+
+Eight tiles and the frozen outline
+----------------------------------
+
+On the eight-tile layout the check first stopped in the landing check from a
+clean checkout, on three rules that the new design had outgrown::
+
+  FAIL utilization    66.1% of 7196.0 um2 (outline at 70%, placed 68% to 80%)
+  FAIL pin_sides      932 ports, misplaced: {res_data[0] inside M5} {res_data[100] inside M5} ...
+  FAIL scan_chains    chains by clock {gclk 4 rclk 1}, expected {gclk 4 rclk 1}, 1084 scan flops outside every chain {chain 3 stops after u_fma.s1_y_negate\[5\]$_DFF_P_} {chain 3 ends at ''}
+
+The outline now holds the routed cells at 70%, so the placed tile stands
+before the trees and repair at 66%, and the rule takes 62% to 80%. The
+result pins lie over the tile on M5, which the pin rule now expects. The
+chain stopped at a CKINVDCx16 that setup repair used as an inverter on a
+scan link, which the trace now follows. Before the fix the top's check
+had also failed on the old bus-edge rule, for the two north tiles that face
+the keep-out across 15.6 um::
+
+  FAIL bus_edges      tiles whose bus edge faces the keep-out: {{g_tile\[2\].u_tile} {g_tile\[3\].u_tile}}

@@ -100,7 +100,8 @@ if {$level eq "tile"} {
     puts $figures "cell_area_um2 $cell_area"
     close $figures
   }
-  verdict utilization [expr {$utilization >= 68.0 && $utilization <= 80.0}] [format "%.1f%% of %.1f um2 (outline at 70%%, placed 68%% to 80%%)" $utilization $core_area]
+  # the outline holds the routed cells at 70%, and placement comes before the trees and repair that add about 7%
+  verdict utilization [expr {$utilization >= 62.0 && $utilization <= 80.0}] [format "%.1f%% of %.1f um2 (outline at 70%% of the routed cells, placed 62%% to 80%%)" $utilization $core_area]
 } else {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
@@ -254,7 +255,10 @@ foreach bterm [$block getBTerms] {
   }
   lassign [pin_side $bterm] side layer x y
   if {$level eq "tile"} {
-    if {[regexp {^(vtx_|res_|tile_credit|cfg_quiesce)} $name]} {
+    if {[regexp {^res_(valid|data|ports|seq)} $name]} {
+      set want inside
+      set layers {M5}
+    } elseif {[regexp {^(vtx_|res_pop|tile_credit|cfg_quiesce)} $name]} {
       set want south
       set layers {M3 M5}
     } else {
@@ -324,7 +328,7 @@ proc scan_successors {net} {
       set pin [[$iterm getMTerm] getName]
       if {([$master isBlock] && [string match scan_in* $pin]) || ([string match SDFH* [$master getName]] && $pin eq "SI")} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
