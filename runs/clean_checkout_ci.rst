@@ -39,3 +39,23 @@ equivalence stage while no database existed yet. Commit a2203ab names the
 routed stage, which proves both levels in 6 s each when run alone; the whole
 check has not been run again since that change. The tile's layout sign-off
 took 8.7 minutes and the top's 15.5, most of it in the constraint checks.
+
+Eight tiles
+-----------
+
+``bash .ci/run`` ran on a fresh clone of commit e67f496 with an empty build
+folder and an empty environment but for ``PATH``, ``FLOW_HOME`` and
+``PDK_ROOT``, and returned 0 after 50 minutes 29 seconds. The rebuilt tile
+and top DEFs are byte for byte those of runs tile-8 and top-6, and the top's
+detailed routing rests at the same 50,321 markers, which ``signoff/pending``
+lists. A first try on commit dd08d62 stopped after 20 minutes at the tile's
+floorplan check (``runs/check_floorplan_fails.rst``).
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 7 s
+   equivalence top final: proved (status 0), 5826 points, 7 s
+   PASS  slack        30 of 30 items passed, 111 s                       (tsu_tile)
+   OPEN  slack        34 of 36 items passed, 310 s                       (tsu_top)
+   OPEN  routing      3 of 45 items passed, 642 s                        (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...

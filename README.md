@@ -79,6 +79,10 @@ Open:
   top's 2.25% share (`signoff/pending`, run top-6). Flat timing across both
   levels misses setup by 90.2 ps at SS and meets hold (+9.9 ps at FF).
 - The top's SLVT share is 26.7%, near the 28% limit.
+- `make signoff` has not been run as one command from a clean checkout on
+  this layout. Its parts ran one by one on the built tree: the sign-off of
+  each level, scan, four-state, equivalence and the own checks (runs tile-8
+  and top-6).
 - Four mutants survive at the top and their equivalence is argued, not proved
   (`tb/README.rst`).
 - The power-up reset needs `rst_n` held 40 gclk cycles after `ring_rst_n`
