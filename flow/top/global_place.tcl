@@ -53,9 +53,6 @@ proc near_logic {members} {
 
 # names lose their escapes here, so that groups are listed by plain prefixes
 set prefixes {}
-for {set port 0} {$port < 4} {incr port} {
-  dict set prefixes port$port [list "g_port\[$port\].u_port_stage." "u_crossbar.g_port\[$port\]."]
-}
 dict set prefixes core {u_reorder. u_input_stage. u_distributor. u_broadcast.u_first. u_broadcast.load_first u_broadcast.vtx_load}
 set tiles {}
 foreach inst [$block getInsts] {
@@ -65,13 +62,60 @@ foreach inst [$block getInsts] {
   }
 }
 
-set members {}
+# the crossbar by result bit: each port register bit with the gates of its fan-in cone, back to the tiles and the
+# select registers, so that a tile's result wire ends in one slice, where the four ports' gates of that bit lie
+set bits_of {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_port\[\d\]\.u_port_stage\..*slice_q\[(\d+)\]} $name -> bit]} {
+    dict lappend bits_of $inst $bit
+    set front [list [$inst findITerm D]]
+    set seen {}
+    while {[llength $front]} {
+      set next {}
+      foreach iterm $front {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+        set gate [$driver getInst]
+        if {[[$gate getMaster] isBlock] || [sequential $gate] || [dict exists $seen $gate]} continue
+        dict set seen $gate 1
+        dict lappend bits_of $gate $bit
+        foreach input [$gate getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+      set front $next
+    }
+  } elseif {[regexp {^(u_crossbar\.g_port|g_port\[\d\]\.u_port_stage\.).*g_slice\[(\d+)\]\.(select_q|u_clock_gate)} $name -> - slice]} {
+    # select registers and clock gates serve 64 bits
+    dict lappend bits_of $inst [expr {min(407, 64 * $slice + 32)}]
+  }
+}
+# a cell that serves several bits goes with the middle one; slices of 16 bits
+set slice_bits 16
+set slice_count [expr {(408 + $slice_bits - 1) / $slice_bits}]
+set members {}
+dict for {inst bits} $bits_of {
+  set bits [lsort -integer $bits]
+  dict lappend members slice[expr {[lindex $bits [expr {[llength $bits] / 2}]] / $slice_bits}] $inst
+}
+
+set taken {}
+dict for {group insts} $members {
+  foreach inst $insts {
+    dict set taken $inst 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[dict exists $taken $inst]} continue
   dict for {group starts} $prefixes {
     foreach start $starts {
       if {[string first $start $name] == 0} {
         dict lappend members $group $inst
+        dict set taken $inst 1
       }
     }
   }
@@ -80,8 +124,11 @@ foreach inst [$block getInsts] {
 # logic next to several groups goes with the core, which lies between them
 set owner {}
 dict for {group insts} $members {
+  if {[string match slice* $group]} continue
   foreach inst [near_logic $insts] {
-    dict lappend owner $inst $group
+    if {![dict exists $taken $inst]} {
+      dict lappend owner $inst $group
+    }
   }
 }
 dict for {inst groups} $owner {
@@ -89,8 +136,9 @@ dict for {inst groups} $owner {
   dict lappend members [expr {[llength $groups] == 1 ? [lindex $groups 0] : "core"}] $inst
 }
 
-# regions: a slice of the hub's south part for each port under its pins, the core above them and beside the
-# keep-out, and the bus channel east of the hub for the broadcast copies of the east tiles, which face it
+# regions: the slices side by side in bit order over the hub's south part between the repeater banks, the core
+# above them and beside the keep-out, and the bus channel for the broadcast copies, each along its two tiles' bus
+# edges
 proc group_area {insts} {
   set area 0.0
   foreach inst $insts {
@@ -99,16 +147,143 @@ proc group_area {insts} {
   }
   expr {$area / double([[ord::get_db_tech] getDbUnitsPerMicron]) ** 2}
 }
-set port_area [tcl::mathfunc::max {*}[lmap port {0 1 2 3} {group_area [dict get $members port$port]}]]
-set port_width [expr {($hub_east - $hub_west) / 4}]
-set port_density 0.35
-set port_north [expr {2.16 * round(min([lindex $keepout 1] - 12.0, $hub_south + $port_area / $port_density / $port_width) / 2.16)}]
-set boxes {}
-for {set port 0} {$port < 4} {incr port} {
-  set west [expr {$hub_west + $port * $port_width}]
-  dict set boxes port$port [list [list $west $hub_south [expr {$west + $port_width}] $port_north]]
+set slice_area 0.0
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  set slice_area [expr {$slice_area + [group_area [dict get $members slice$slice]]}]
 }
-dict set boxes core [list [list $hub_west $port_north $hub_east [lindex $keepout 1]] [list $hub_west [lindex $keepout 1] [lindex $keepout 0] $hub_north]]
+set slice_density 0.45
+set bank_width 8.64
+set slices_west [expr {$hub_west + $bank_width}]
+set slices_east [expr {$hub_east - $bank_width}]
+set slice_width [expr {($slices_east - $slices_west) / $slice_count}]
+set slice_north [expr {2.16 * round(min([lindex $keepout 1] - 12.0, $hub_south + $slice_area / $slice_density / ($slices_east - $slices_west)) / 2.16)}]
+set boxes {}
+for {set slice 0} {$slice < $slice_count} {incr slice} {
+  set west [expr {$slices_west + $slice * $slice_width}]
+  dict set boxes slice$slice [list [list $west $hub_south [expr {$west + $slice_width}] $slice_north]]
+}
+
+# a tile's result output drives its wire to the slice unbuffered, so that no repair buffer draws the wire down into
+# the channel; a wire longer than the reach gets one repeater halfway along its path, fixed there, since placement
+# gains nothing by moving a buffer along a two-pin wire and lets it drift to one end; its bank lies along the hub's
+# west or east edge for the tiles beside the hub, and between the keep-out and the slices for those over it
+dict set boxes core [list [list $slices_west $slice_north $slices_east [lindex $keepout 1]] \
+  [list $slices_west [lindex $keepout 1] [lindex $keepout 0] $hub_north]]
+set banks [dict create \
+  west [list $hub_west $hub_south $slices_west $hub_north] \
+  east [list $slices_east $hub_south $hub_east $hub_north] \
+  north [list $slices_west $slice_north $slices_east [expr {[lindex $keepout 1] - 0.5}]]]
+
+# free places in the banks' rows, less the fixed cells already there
+set taken_spans {}
+set rows [$block getRows]
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc free_spot {bank x y width} {
+  upvar rows rows taken_spans taken_spans dbu dbu
+  lassign [lmap value $bank {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  set candidates {}
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box yMin] < $y0 || [$box yMax] > $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+    lappend candidates [list [expr {abs([$box yMin] - $y * $dbu)}] $row]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set row [lindex $candidate 1]
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    set site [[$row getSite] getWidth]
+    set low [expr {max($x0, [$box xMin])}]
+    set high [expr {min($x1, [$box xMax])}]
+    set spans [expr {[dict exists $taken_spans $row_y] ? [dict get $taken_spans $row_y] : {}}]
+    set target [expr {[$box xMin] + $site * round(($x * $dbu - $width / 2 - [$box xMin]) / double($site))}]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach sign {1 -1} {
+        set left [expr {$target + $sign * $step * $site}]
+        set right [expr {$left + $width}]
+        if {$left < $low || $right > $high} continue
+        set clear 1
+        foreach span $spans {
+          if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          dict lappend taken_spans $row_y [list $left $right]
+          return [list $left $row_y [$row getOrient]]
+        }
+      }
+    }
+  }
+  error "global place: no room for a repeater near $x $y"
+}
+
+set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set reach 200.0
+set slice_y [expr {($hub_south + $slice_north) / 2}]
+set direct 0
+set repeated 0
+dict for {tile inst} $tiles {
+  set tile_box [$inst getBBox]
+  set tile_x [expr {([$tile_box xMin] + [$tile_box xMax]) / 2.0 / $dbu}]
+  set side [expr {$tile_x > $hub_east ? "east" : ($tile_x < $hub_west ? "west" : "north")}]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || ![string match res_* $name] || $net eq "NULL"} continue
+    set bit [expr {[regexp {res_data\[(\d+)\]} $name -> index] ? $index : 204}]
+    lassign [$iterm getAvgXY] - x y
+    set x [expr {$x / double($dbu)}]
+    set y [expr {$y / double($dbu)}]
+    set slice_x [expr {$slices_west + ($bit + 0.5) * ($slices_east - $slices_west) / 408.0}]
+    set across [expr {abs($x - $slice_x)}]
+    set down [expr {abs($y - $slice_y)}]
+    if {$across + $down <= $reach} {
+      $net setDoNotTouch 1
+      incr direct
+      continue
+    }
+
+    # halfway: a side tile's wire runs across into the hub and then down, a north tile's wire down and then across
+    set half [expr {($across + $down) / 2}]
+    lassign [dict get $banks $side] x0 y0 x1 y1
+    if {$side eq "north"} {
+      set spot_x [expr {$half <= $down ? $x : $x + ($slice_x - $x) * ($half - $down) / $across}]
+      set spot_y [expr {$half <= $down ? $y - $half : $slice_y}]
+    } else {
+      set spot_x [expr {($x0 + $x1) / 2}]
+      set spot_y [expr {$y - ($y - $slice_y) * max(0.0, $half - abs($x - $spot_x)) / max($down, 1.0)}]
+    }
+    set spot_x [expr {min(max($spot_x, $x0), $x1)}]
+    set spot_y [expr {min(max($spot_y, $y0), $y1)}]
+    lassign [free_spot [dict get $banks $side] $spot_x $spot_y [$repeater_master getWidth]] left bottom orient
+
+    set repeated_net [odb::dbNet_create $block "result_repeated_$repeated"]
+    set repeater [odb::dbInst_create $block $repeater_master "result_repeater_$repeated"]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $repeated_net
+      }
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeated_net
+    $repeater setOrient $orient
+    $repeater setLocation $left $bottom
+    $repeater setPlacementStatus FIRM
+    $net setDoNotTouch 1
+    $repeated_net setDoNotTouch 1
+    dict incr repeated_by $side
+    incr repeated
+  }
+}
+global_connect
+puts "global place: $direct result wires direct, $repeated through a repeater ($repeated_by)"
+
 # each broadcast copy in the bus channel along its two tiles' bus edges, above the keep-out where it reaches
 dict for {tile inst} $tiles {
   set box [$inst getBBox]
