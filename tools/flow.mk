@@ -15,5 +15,5 @@ EARLY      = $(SIGNOFF) run
 # the router stops with 1 when a check at the end fails, and the log keeps its messages
 PNR_LOG = -log
 
-# detailed routing ends after 20 minutes with the markers left, so that a congested top still reaches its reports
-export ROUTE_OPTIONS ?= -droute_time_limit 1200
+# detailed routing ends after 40 minutes with the markers left, so that a congested top still reaches its reports
+export ROUTE_OPTIONS ?= -droute_time_limit 2400
