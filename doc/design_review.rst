@@ -6,8 +6,11 @@ and had only the requirements and the plan. A second review of the plan
 followed with six more cases, and a third review took the changes that the
 first routed top called for (eight tiles, the two-row arrangement with a hub
 two sites wide, result pins over the tile, one broadcast copy for each pair
-of tiles, and the grid of M8 and M9), with cases L1 to L5. Every finding below changed the plan or the
-specification, and each names the test or run that covers it. A run named
+of tiles, and the grid of M8 and M9), with cases L1 to L5. A fourth review
+took the crossbar in bit slices with unbuffered result wires and repeaters,
+with cases M1 to M6. Every finding below changed the plan or the
+specification or is listed as open with its reason, and each names the test
+or run that covers it. A run named
 ``+test=NAME`` is a run of the top-level testbench.
 
 .. list-table::
@@ -184,4 +187,61 @@ specification, and each names the test or run that covers it. A run named
      - The input pins may use M5 and M7; a pin on M5 is left by a via to M6
        in the strip above the tiles.
      - detailed routing markers along the north edge (none in run top-6)
-
+   * - M1
+     - A repeater left movable in a bank 126 um tall drifts to the end of
+       its wire near the slices: tile 7's first segment measured 70 fF
+       (about 415 um), which gives about 390 ps of slew, against two halves
+       of about 235 um with about 150 ps each.
+     - high
+     - Each repeater is fixed halfway along its wire, in the bank on its
+       path.
+     - trials s10 and s12 in the run record; sign-off electrical of run
+       top-7
+   * - M2
+     - The skid registers and the output register of a bit sit behind
+       different clock-gate branches, 44 ps apart at FF. The short path
+       from skid to output register then needs about 29 ps of hold delay,
+       which the repair put on the output register's D, the end of the
+       crossbar path too (about 50 to 60 ps of setup at SS).
+     - high
+     - Open: keeping D free of repair (trial s13) moved the delay to the
+       skid side without a setup gain. Balancing the gated branches of a
+       bit's three registers is not done.
+     - sign-off slack of run top-7; signoff/pending
+   * - M3
+     - The reach of 300 um left wires of tiles 2 and 3 (over the hub) of
+       about 340 um unbuffered, and tile 4, which overlaps the hub's east
+       edge by 3.5 um, was taken as a tile over the hub.
+     - medium
+     - Every tile's wires are measured against the reach, now 200 um; a
+       tile's side is that of its centre; tiles 2 and 3 have a bank between
+       the slices and the keep-out.
+     - trials s14 and s15; sign-off slack and electrical of run top-7
+   * - M4
+     - ``sconvK_ready`` now reaches the seven output clock gates of its
+       port across the whole slice row (83.7 to 186.2 um), about 81 um east
+       of port 0's pin and 96 um west of port 3's, three to four times the
+       wire of a port region.
+     - medium
+     - Open: the enables miss setup by 73 to 94 ps in the trials; a spine
+       for each ready at the gates' height is not built.
+     - sign-off slack of run top-7; signoff/pending
+   * - M5
+     - The input pins over the hub add 402 wires on M7 over tiles 2 and 3,
+       whose strip already carries their 836 result wires: 1,238 of 1,576
+       tracks after the layer adjustment.
+     - medium
+     - None: global routing (trial s15) shows no overflow over those
+       tiles, only along their south edge, where every wire into the hub
+       meets the channel.
+     - global-route congestion map of run top-7
+   * - M6
+     - Output wires run up to 82 um across and 53 um down (about 22 fF), so
+       an SDFHx1 output takes about 180 ps of the 328 ps that the port
+       leaves; and scan chains stitched by place through interleaved
+       clock-gate branches need a hold cell on almost every link.
+     - low
+     - Open: output registers are not sized up and chains are not ordered
+       by clock-tree leaf.
+     - sign-off slack (output setup) of run top-7; the hold cell count in
+       the run record

@@ -53,15 +53,15 @@ The die is a rectangle of 1.25:1 on the tile's grid. Its core comes from 60%
 utilization, counted as every standard cell in the die over the core less
 the keep-out:
 
-=============================  ==============
-Top's routed cells (run top-4) 8,602.97 um2
-Tiles' routed cells            8 x 5,007.95 um2
-All cells                      48,666.6 um2
-Core needed at 60%             82,710.3 um2 with the keep-out
-Die (1.08 um margin)           324.864 x 259.200 um (1.2533:1)
-Core                           322.704 x 257.040 um = 82,947.8 um2
-Keep-out                       93.702 to 133.702 um in x, 83.680 to 123.680 um in y
-=============================  ==============
+================================  ==============
+Top's routed cells (run top-4)    8,602.97 um2
+Tiles' routed cells               8 x 5,007.95 um2
+All cells                         48,666.6 um2
+Core needed at 60%                82,710.3 um2 with the keep-out
+Die (1.08 um margin)              324.864 x 259.200 um (1.2533:1)
+Core                              322.704 x 257.040 um = 82,947.8 um2
+Keep-out                          93.702 to 133.702 um in x, 83.680 to 123.680 um in y
+================================  ==============
 
 The aspect is the nearest to 1.25 that the grid allows at this area. The
 keep-out is centred 35% of the width from the west edge and 40% of the
@@ -112,6 +112,17 @@ along the pair's bus edges. Scan chain k threads tile k.
 Inside the hub
 ~~~~~~~~~~~~~~
 
+The crossbar lies over the hub's south part in slices by result bit. Each
+slice holds, for 16 bits, the AND-OR gates, skid registers and output
+registers of all four ports, found by tracing each port register bit's
+fan-in back to the tiles and the select registers. A tile's result wire for
+a bit thus ends in one slice, where the four ports' gates of that bit take
+it, instead of crossing four port regions side by side. The slices stand in
+bit order from west to east, and each port's data pins lie on the south edge
+in the same order, so that a port's output wires leave each slice toward
+the port's quarter of the pins. The select registers and clock gates, which
+serve 64 bits, go with the slice of their middle bit.
+
 Global placement takes the hub's logic in groups, each held to a region, and
 the regions are taken off again before legalization, because the legalizer
 keeps every other cell out of a region and the repair buffers of the hub's
@@ -119,26 +130,44 @@ nets would then find no room. A group holds its registers and clock gates by
 name, and the logic between them and other registers, blocks or pins on
 either side. Logic next to several groups goes with the core group.
 
-============  =================================================  ==========================
-Group         Contents                                           Region
-============  =================================================  ==========================
-port0..port3  output and skid registers, clock gates, the        a quarter of the hub's width
-              crossbar's select registers and AND-OR gates of    each, under the port's pins,
-              the port                                           at 35% density
-core          reorder, input stage, distributor, first           the hub above the ports and
-              broadcast stage                                    beside the keep-out
-copy0..copy3  the second broadcast stage of a pair of tiles      the bus channel along the
-                                                                 pair's bus edges
-============  =================================================  ==========================
+=============  =================================================  ==========================
+Group          Contents                                           Region
+=============  =================================================  ==========================
+slice0..25     crossbar gates, skid and output registers of all   side by side over the hub's
+               four ports for 16 result bits                      south part, 45% density
+core           reorder, input stage, distributor, first           the hub above the slices and
+               broadcast stage                                    beside the keep-out
+copy0..copy3   the second broadcast stage of a pair of tiles      the bus channel along the
+                                                                  pair's bus edges
+=============  =================================================  ==========================
+
+The tiles' result wires are not buffered by repair. A repair buffer can
+only stand where rows are, and for the north tiles that is the bus channel,
+so each buffered wire came down into the channel and ran along it. A result
+output drives its wire to the slice directly, from the tile's BUFx12f. A
+wire whose estimated length (across, then down to the middle of the slices)
+exceeds 200 um gets one repeater, fixed halfway along the wire in a bank:
+8.64 um along the hub's west or east edge for the tiles beside the hub, and
+between the slices and the keep-out for the two tiles over it. That takes
+1,927 of the 3,344 result wires (510 west, 953 east, 464 under the keep-out).
+The reach is set by the slew limit of 320 ps at SS, which unbuffered wires
+of 250 um and more broke on the routed layout, and each repeater is fixed
+because placement gains nothing by moving a buffer along a two-pin wire and
+lets it drift to one end (``runs/top_eight_tiles.rst``, trials s10 to s16).
+The slices and the core region stop short of the banks along the hub's
+edges. The bank under the keep-out lies in the core region, whose cells are
+placed around its fixed repeaters.
 
 Pins
 ~~~~
 
-``pa_*`` lie along the north edge on M5 and M7. ``sconv0`` to ``sconv3``
-lie on the south edge in port order, each in a span of 25 um (409 pins two
-tracks apart on M5 and M7) centred under the hub. The clocks enter on the
-west edge at the hub's middle height, and resets, scan and ring pins take
-the rest of the west edge, on M4 and M6.
+``pa_*`` lie on the north edge over the hub, on M5 and M7, so that the input
+wires come straight down over the two north tiles there to the input stage.
+``sconv0`` to ``sconv3`` lie on the south edge in port order, each in a span
+of 25 um centred under the hub, with the data pins in bit order and then
+valid and ready, each on every second track of M5 and M7. The clocks enter
+on the west edge at the hub's middle height, and resets, scan and ring pins
+take the rest of the west edge, on M4 and M6.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -219,17 +248,15 @@ and 0.2 above, which leave the router room for the hub's pins and make the
 global route spread the buses. Its global-route stage repairs hold only,
 since setup repaired on wires that detour round a crowded hub adds buffers
 where the hub is most crowded. The top does not route clean. Global routing
-of run top-6 leaves 117,624 tracks of overflow and detailed routing rests at
-50,321 markers, against 900,570 in the nine-tile floorplan (run top-5). The
-markers lie where the wires into the hub meet, over the keep-out's
-north-east corner and along its east edge, on the first broadcast stage's
-outputs, the copies' outputs and the north tiles' result wires
-(``runs/top_eight_tiles.rst``).
+of run top-7 leaves 23,327 tracks of overflow (117,624 in run top-6), and
+detailed routing stops at the router's 40-minute limit and two further calls
+with 83 markers (50,321 in run top-6), 44 of them over the keep-out's
+north-east corner (``runs/top_eight_tiles.rst``).
 
 Open points
 -----------
 
-The top must still route clean. Moving the first broadcast stage out of the
-keep-out's corner gained little on its own, and a crossbar whose bit slices
-carry their port registers beside them was not tried. The outline is frozen,
-so neither may grow the die.
+The top must still route clean and meet setup. The far tiles' result wires
+run 300 to 500 um to their slices and miss setup by up to 222.8 ps at SS
+(run top-7), and their unbuffered stretches break the slew limit. The
+outline is frozen, so the die may not grow.
