@@ -32,6 +32,7 @@ top-4    detailed routing      -256.6     -97,030.0  -42.1   679,947  922,253   
 top-5    detailed routing         n/r           n/r    n/r   638,099  900,570       8,600
 tile-8   routed, ECO             +6.9           0.0   +9.2         0        0       5,020
 top-6    detailed routing      -114.5      -7,874.0   +8.0   117,624   50,321       8,002
+top-7    detailed routing      -222.8     -27,520.0  +8.75   23,327       83       7,870
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -51,6 +52,12 @@ signed off with SIGNOFF PASS. Run top-6 is the eight-tile top of
 ``top_eight_tiles.rst``; its overflow is the first global route's, before
 the hold repair.
 
+Run top-7 is the top with its crossbar in slices and the result wires'
+repeaters of ``top_eight_tiles.rst`` (trial s15), built and signed off by
+``make signoff`` on a clean checkout of commit 9f5401f together with the tile
+of run tile-8 (``make_signoff.rst``). Its DRC figure is the router's last
+count; sign-off's own count of router markers is 87.
+
 ``signoff.csv`` holds the figures of the tile's passing sign-off run, written
 by the sign-off command's ``--record``; the command's record check compares
 later runs with it.
@@ -69,4 +76,5 @@ Records:
 - ``tile_routed.rst``: run tile-7, the tile's clock trees, routing, ECO and three sign-off runs.
 - ``top_routed.rst``: run top-4, the top's trees, the tiles' west pins off the track grid, and the congestion.
 - ``own_checks.rst``: flat timing, crossbar, SLVT share and IR split on runs tile-7 and top-4.
-- ``top_eight_tiles.rst``: eight tiles, the frozen outline, the new arrangement and sixteen trials at global and detailed routing; runs tile-8 and top-6.
+- ``top_eight_tiles.rst``: eight tiles, the frozen outline, the new arrangement and sixteen trials at global and detailed routing; runs tile-8 and top-6; the crossbar in slices in sixteen more trials.
+- ``make_signoff.rst``: run top-7, ``make signoff`` from a clean checkout.

@@ -59,3 +59,25 @@ floorplan check (``runs/check_floorplan_fails.rst``).
    OPEN  slack        34 of 36 items passed, 310 s                       (tsu_top)
    OPEN  routing      3 of 45 items passed, 642 s                        (tsu_top)
    SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...
+
+Crossbar slices
+---------------
+
+``bash .ci/run`` ran on a fresh clone of commit 9f5401f in the same way and
+returned 0 after 85 minutes 18 seconds, beside a ``make signoff`` run on a
+second clone of the same commit (``runs/make_signoff.rst``). The two clones
+rebuilt the tile byte for byte, and the top byte for byte through global
+routing. Their routed tops differ: the top's detailed route ends at the
+router's 40-minute limit, so where it stands then depends on how fast the
+machine ran, here 349, 120 and 120 markers after the three calls against 343,
+93 and 83 in the other clone. ``signoff/pending`` lists the top's routing and
+slack.
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 5 s
+   equivalence top final: proved (status 0), 5826 points, 5 s
+   PASS  slack        30 of 30 items passed, 91 s                        (tsu_tile)
+   OPEN  slack        33 of 36 items passed, 211 s                       (tsu_top, -223.1 ps at SS)
+   OPEN  routing      4 of 20 items passed, 454 s                        (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...

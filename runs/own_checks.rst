@@ -228,3 +228,33 @@ flat timing verdicts failing by the rule that every load must be annotated.
 The worst crossbar path runs from the south-east tile at the die's east edge
 to port 3, about 300 um. The top's SLVT share is close to the limit, since
 the repair of the detoured wires swaps many cells to SLVT.
+
+Run top-7
+---------
+
+The same checks after ``make signoff`` on a clean checkout, on the routed
+tile of run tile-8 and the routed top of run top-7 with its 83 router
+markers and no open net:
+
+.. code-block:: text
+
+   PASS slvt tile     5894 of   34650 cells SLVT,  17.0% (limit 28%); LVT 14737, RVT 14019
+   PASS slvt top      1873 of   53610 cells SLVT,   3.5% (limit 28%); LVT 18228, RVT 33509
+   PASS slvt block   49025 of  330810 cells SLVT,  14.8% (limit 28%); LVT 136124, RVT 145661; 8 x tile + top
+   PASS ir_split tile static drop 0.242% (share 0.75%), build/signoff/tsu_tile/report.json
+   FAIL ir_split top  static drop 3.302% (share 2.25%), build/signoff/tsu_top/report.json
+   setup WNS   -188.9 ps  TNS   -17382.8 ps
+   result bus   -188.9 ps  g_tile[7].u_tile/u_result.res_data[147]$_DFF_P_/QN -> g_port[3].u_port_stage.u_output.g_slice[2].slice_q[147]$_DFF_P_/D
+   gclk arrival spread over both levels:  37.5 ps
+   FAIL flat_timing SS setup WNS -188.9 ps, 0 drivers with some loads missing
+   PASS flat_timing FF hold WNS +6.8 ps, 0 drivers with some loads missing
+   FAIL crossbar port 3: 1224 endpoints, worst -188.9 ps, g_tile[7].u_tile/u_result.res_data[147]$_DFF_P_ -> g_port[3].u_port_stage.u_output.g_slice[2].slice_q[147]$_DFF_P_
+   FAIL crossbar single-cycle setup at SS
+
+With every net routed, flat hold passes. Setup across both levels is worse
+than in run top-6 (-188.9 ps against -90.2 ps), on the wires from the
+north-east tile to the west end of the slices, while the top's SLVT share
+fell from 26.7% to 3.5%, since the hub's detoured nets no longer need the
+repair's swaps. The top's drop now counts the tiles' power, which the
+sign-off run of top-6 left out, and fails its share.
+

@@ -14,34 +14,36 @@ result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 ![Routed top, M6 and M7](doc/images/top_routed.png)
 
 The design is **not signed off**. RTL is frozen and the outline is fixed.
-The tile is routed and passes every check of the sign-off command (run
-tile-8). The top is routed with 50,321 router markers left (against 900,570
-before the floorplan was redone), so its sign-off fails on routing, DRC, LVS
-and the checks that read its wires, each listed in `signoff/pending`.
+The tile is routed and passes every check of the sign-off command (runs
+tile-8 and top-7). The top is routed with 83 router markers left (against
+50,321 in the floorplan before its crossbar was laid out in slices), and
+its sign-off fails on routing, DRC, LVS, setup, slew and the static drop,
+each listed in `signoff/pending`.
 
 Targets and results
 -------------------
 
-Figures come from commit e3a2da4 and the runs named in `runs/README.rst`: run
-tile-8 (routed tile) with its sign-off run, and run top-6 (routed top with
-its markers) with its sign-off run. Bench figures come from the eleven bench
-runs.
+Figures come from run top-7: `make signoff` on a clean checkout of commit
+9f5401f, which rebuilt both levels to GDS and ran the sign-off of each level
+and the own checks (`runs/make_signoff.rst`). The tile is that of run
+tile-8, rebuilt byte for byte. Bench figures come from the eleven bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.9 ps; top -114.5 ps (input and crossbar paths) on wires with markers | sign-off, runs tile-8, top-6 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.2 ps; top +8.0 ps | sign-off, runs tile-8, top-6 |
-| clock-pin slew at TT | at most 60 ps | tile 24.3 ps; top 29.8 ps | sign-off clocks |
-| port register skew | 30 ps | tile 4.1 ps; top 9.1 ps | sign-off clocks |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.9 ps; top -222.8 ps (far tiles' result wires into the crossbar), -51.3 ps on scan-converter outputs | sign-off slack, run top-7 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.2 ps; top +8.75 ps | sign-off slack, run top-7 |
+| clock-pin slew at TT | at most 60 ps | tile 24.3 ps; top 30.2 ps | sign-off clocks |
+| port register skew | 30 ps | tile 4.1 ps; top 14.3 ps | sign-off clocks |
 | sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 500.0 per 1,000 cycles with 8 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
-| crossbar in one cycle | tile register to port register | single-cycle paths, -84.6 ps on port 3 on wires with markers | run top-6 |
-| SLVT share | at most 28% of cells | tile 17.0%, top 26.7%, block 18.6% (routed) | `make slvt` |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.242%; top VDD within, VSS 2.47% at the assumed bumps | sign-off ir, runs tile-8, top-6 |
-| routing | no marker | tile 0; top 50,321 router markers | runs tile-8, top-6 |
-| DRC and LVS | clean | tile clean; top 11 failing rules, 517 shorts and 2 opens | sign-off |
-| placed cells | about 333,000 | 8 x 34,650 + 56,102 = 333,302 after trees and repair | sign-off placement |
+| crossbar in one cycle | tile register to port register | single-cycle paths, -222.8 ps on tile 7 to port 3 | sign-off slack, run top-7 |
+| SLVT share | at most 28% of cells | tile 17.0%, top 3.5%, block 14.8% (routed) | `make slvt`, run top-7 |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.242%; top VDD 3.30% at tile 6 with the tiles' power, VSS 1.82% | sign-off ir, run top-7 |
+| slew | at most 320 ps | tile within; top 2,548 pins over at SS, on result wires | sign-off electrical |
+| routing | no marker | tile 0; top 83 router markers (87 in sign-off's count) | runs tile-8, top-7 |
+| DRC and LVS | clean | tile clean; top 4 failing rules in the sampled windows, 49 shorts | sign-off drc, lvs |
+| placed cells | about 333,000 | 8 x 34,650 + 53,610 = 330,810 after trees and repair | sign-off placement |
 | utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas; tile 69.8% routed | floorplan reports |
 | keep-out clearance | at least 5 um | 15.6 um | floorplan check |
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
@@ -54,42 +56,41 @@ What is closed and what is open
 
 Closed:
 
-- Specification, interface, integration notes and the design review (three
-  rounds, the last on the changes for eight tiles), each case with the run
-  that covers it; bit-exact model and vector sets.
+- Specification, interface, integration notes and the design review (four
+  rounds, the last on the crossbar in slices), each case with the run that
+  covers it; bit-exact model and vector sets.
 - Full RTL at eight tiles, frozen, and a testbench of eleven runs, passing in
   Verilator from random starts, in the four-state simulator, and on both
   levels' netlists in sign-off's gate simulation.
 - The outline, frozen from the routed areas: tile 62.208 x 118.800 um
   (7,390.3 um2), die 324.864 x 259.200 um (84,204.8 um2).
 - The tile from RTL to GDS: synthesis, scan, clock trees, routing, ECO, fill,
-  GDS and views, with every check of the sign-off command passed (run tile-8).
+  GDS and views, with every check of the sign-off command passed (run tile-8,
+  and again in run top-7 from a clean checkout).
+- `make signoff` from a clean checkout, once (run top-7).
 - Own checks: floorplan and scan targets, scan shift through every chain,
   four-state control outputs after reset, equivalence of layout and RTL.
 
 Open:
 
-- The top does not route clean (`runs/top_eight_tiles.rst`): 50,321 markers
-  remain where the first broadcast stage's outputs, the copies' outputs and
-  the north tiles' result wires come down into the hub beside the keep-out.
-  Every top miss stands in `signoff/pending`.
-- The top misses setup at SS by 114.5 ps on input paths from the far ends
-  of the north edge, a scan input and one crossbar port, 281 pins exceed the
-  slew limit, and VSS drops 2.47% at the die's north-east corner against the
-  top's 2.25% share (`signoff/pending`, run top-6). Flat timing across both
-  levels misses setup by 90.2 ps at SS and meets hold (+9.9 ps at FF).
-- The top's SLVT share is 26.7%, near the 28% limit.
-- `make signoff` has not been run as one command from a clean checkout on
-  this layout. Its parts ran one by one on the built tree: the sign-off of
-  each level, scan, four-state, equivalence and the own checks (runs tile-8
-  and top-6).
+- The top does not route clean: 83 markers remain, 44 of them over the
+  keep-out's north-east corner (`runs/top_eight_tiles.rst`). The route ends
+  at the router's 40-minute limit, so the count depends on the machine's
+  speed (120 in a run beside run top-7).
+- The top misses setup at SS by 222.8 ps on the far tiles' result wires into
+  the crossbar and by 51.3 ps on scan-converter outputs, and 2,548 pins
+  exceed the slew limit, nearly all on result wires (`signoff/pending`).
+  Flat timing across both levels misses setup by 188.9 ps at SS and meets
+  hold (+6.8 ps at FF).
+  The skid and output registers of a bit sit behind clock-gate branches
+  44 ps apart at FF, and the ready inputs reach their clock gates across the
+  whole slice row (design review, cases M2 and M4).
+- The top's static drop on VDD is 3.30% at tile 6 with the tiles' own power
+  counted, against the top's 2.25% share.
 - Four mutants survive at the top and their equivalence is argued, not proved
   (`tb/README.rst`).
 - The power-up reset needs `rst_n` held 40 gclk cycles after `ring_rst_n`
   is first sampled low (specification, Clocks and resets).
-- `tests/fma/README.rst` says the clamped low addend leads "at column 67 or
-  below"; a review of the tests reports that it should read "or above", which
-  has not been checked.
 - The floorplan check recognizes a synchronizer by its flop names.
 
 Building and testing
