@@ -184,6 +184,8 @@ integration notes*, each bump into every M9 strap of its rail under it
 (``scripts/bump_sources.py`` writes those points for sign-off). A study of
 this grid with only the tiles' power gave 1.8% of static drop, against 4.4%
 with the first pass's straps of 1.6 um at a 21.6 um pitch on both layers.
+Sign-off, which draws each tile's power of its own run at the tile, reads
+3.30% on VDD at tile 6 in run top-7, over the top's share of 2.25%.
 
 Scan
 ----
