@@ -71,3 +71,7 @@ Liberty view. All four ports miss the crossbar's single cycle from tile 7.
 
 The drop of run top-6 (2.47% on VSS) came from a run whose power figure,
 23.36 mW, did not include the tiles' 8 x 14.97 mW; this run counts them.
+
+A fourth call of the router on the routed top of this run, with a changed
+seed and a 10-minute limit, took the 83 markers to 73 in a scratch session;
+the flow does not make that call.
