@@ -17,3 +17,6 @@ PNR_LOG = -log
 
 # detailed routing ends after 40 minutes with the markers left, so that a congested top still reaches its reports
 export ROUTE_OPTIONS ?= -droute_time_limit 2400
+
+# the top's routing still holds shorts, which stop extraction, so its views are extracted with them
+export VIEW_EXTRACT_OPTIONS ?= -allow_connection_faults
