@@ -35,6 +35,9 @@ if {![info exists ::env(TSU_VIEWS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 2 [all_outputs]
+# the result outputs drive the top's wires to a repeater or a crossbar slice, 4 to 68 fF and 41 fF at the 90th
+# percentile in the routed top, so that their buffers are sized for that wire and the views time it
+set_load 40 [get_ports {res_valid res_data[*] res_ports[*] res_seq[*]}]
 
 source /opt/signoff/sdc.tcl
 set gclk_outside [at_mean_arrival gclk]

@@ -48,6 +48,7 @@ input_ns = [0.020, 0.500]
 [[timing.port]]
 name = "res_*"
 output_ns = [0.0, 0.520]
+load_ff = 40.0
 
 [[timing.port]]
 name = "tile_credit"

@@ -17,6 +17,12 @@ global_route -start_incremental
 # small margins, since this extraction and sign-off's differ by a few picoseconds either way
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+
+# the scan enable tree is constant under either mode's case analysis, so this timer leaves its slews unchecked,
+# while sign-off checks them: they are repaired with the enable free
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
