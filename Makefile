@@ -37,7 +37,7 @@ TOP_SYNTH_RTL = $(filter-out $(filter-out rtl/common/%,$(call design_files,tsu_t
 stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: all tile top synth-tile place-tile report-tile views-tile early-tile check-tile synth-top place-top report-top early-top check-top FORCE
+.PHONY: all tile top synth-tile place-tile report-tile views-tile early-tile check-tile synth-top place-top report-top early-top check-top views-top handoff FORCE
 all: tile top
 tile: report-tile check-tile
 top: report-top check-top
@@ -143,7 +143,8 @@ build/tile/stamps/views.sum: build/tile/final.odb flow/tile/views.tcl constraint
 build/tile/views/tsu_tile.lef build/tile/views/tsu_tile_SS.lib: build/tile/stamps/views.sum
 	@mkdir -p build/tile/views
 	@TSU_VIEWS=1 VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" IN_DB=build/tile/final.odb OUT_LIB=build/tile/views/tsu_tile_SS.lib \
-	  OUT_LEF=build/tile/views/tsu_tile.lef $(PNR) $(PNR_LOG) build/tile/logs/views_SS.log flow/tile/views.tcl > /dev/null
+	  OUT_LEF=build/tile/views/tsu_tile.lef OUT_NETLIST=build/tile/views/tsu_tile.v OUT_SDC=build/tile/views/tsu_tile.sdc \
+	  $(PNR) $(PNR_LOG) build/tile/logs/views_SS.log flow/tile/views.tcl > /dev/null
 build/tile/views/tsu_tile_%.lib: build/tile/stamps/views.sum
 	@mkdir -p build/tile/views
 	@TSU_VIEWS=1 VIEW_CORNER=$* VIEW_LIBS="$($*_LIBS)" IN_DB=build/tile/final.odb OUT_LIB=$@ \
@@ -192,6 +193,23 @@ build/top/final.gds: build/top/final.odb build/tile/final.gds flow/common/stream
 	  -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out=$@ > build/top/logs/gds.log 2>&1 || { tail -5 build/top/logs/gds.log; exit 1; }
 	@tail -1 build/top/logs/gds.log
 gds-top: build/top/final.gds
+
+# top views for the chip from the routed top, one corner a session, each with the tile's view of that corner
+views-top: build/top/views/tsu_top.lef build/top/views/tsu_top_SS.lib build/top/views/tsu_top_TT.lib build/top/views/tsu_top_FF.lib
+build/top/stamps/views.sum: build/top/final.odb flow/top/views.tcl constraints/tsu_top.sdc build/tile/stamps/views.sum FORCE
+	$(stamp)
+build/top/views/tsu_top.lef build/top/views/tsu_top_SS.lib: build/top/stamps/views.sum
+	@mkdir -p build/top/views
+	@TSU_VIEWS=1 VIEW_CORNER=SS VIEW_LIBS="$(SS_LIBS)" VIEW_TILE_LIB=build/tile/views/tsu_tile_SS.lib IN_DB=build/top/final.odb \
+	  OUT_LIB=build/top/views/tsu_top_SS.lib OUT_LEF=build/top/views/tsu_top.lef OUT_NETLIST=build/top/views/tsu_top.v \
+	  OUT_SDC=build/top/views/tsu_top.sdc $(PNR) $(PNR_LOG) build/top/logs/views_SS.log flow/top/views.tcl > /dev/null
+build/top/views/tsu_top_%.lib: build/top/stamps/views.sum
+	@mkdir -p build/top/views
+	@TSU_VIEWS=1 VIEW_CORNER=$* VIEW_LIBS="$($*_LIBS)" VIEW_TILE_LIB=build/tile/views/tsu_tile_$*.lib IN_DB=build/top/final.odb \
+	  OUT_LIB=$@ $(PNR) $(PNR_LOG) build/top/logs/views_$*.log flow/top/views.tcl > /dev/null
+
+# hand-off: GDS, LEF, Liberty at each corner, netlist, SPEF and constraints of both levels
+handoff: gds-tile views-tile gds-top views-top
 
 # the picture in the README: the routed top's M6 and M7 over the tiles and the hub
 pictures: doc/images/top_routed.png

@@ -40,7 +40,7 @@ ci: test signoff-function tile route-tile views-tile top route-top signoff-early
 # every level to GDS, the whole sign-off of each level and the project's own checks, all run even when one
 # fails; outside CI
 .PHONY: signoff
-signoff: gds-tile views-tile gds-top
+signoff: handoff
 	@status=0; \
 	  signoff run signoff/tsu_tile.toml -j $(THREADS) || status=1; \
 	  signoff run signoff/tsu_top.toml -j $(THREADS) || status=1; \

@@ -30,7 +30,10 @@ if {$mode eq "shift"} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# the top's views are written without drivers, since each driver's delay would join every arc of the view
+if {![info exists ::env(TSU_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 2 [all_outputs]
 set_load 4 [get_ports {sconv*_valid sconv*_data[*]}]
 

@@ -17,4 +17,6 @@ read_spef $::env(OUT_LIB).spef
 write_timing_model -library_name tsu_tile_$corner -cell_name tsu_tile $::env(OUT_LIB)
 if {[info exists ::env(OUT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT_LEF)
+  write_verilog $::env(OUT_NETLIST)
+  write_sdc -no_timestamp $::env(OUT_SDC)
 }
