@@ -89,7 +89,8 @@ endef
 $(eval $(call clocked_stage,tile,cts,detail_place.odb))
 $(eval $(call clocked_stage,tile,global_route,cts.odb))
 $(eval $(call clocked_stage,tile,detail_route,global_route.odb))
-$(eval $(call clocked_stage,tile,eco,detail_route.odb))
+$(eval $(call clocked_stage,tile,fill,detail_route.odb))
+$(eval $(call clocked_stage,tile,eco,fill.odb))
 route-tile: build/tile/final.odb
 
 # tile: the routed database, its DEF and its GDS, for sign-off and for the top
@@ -180,13 +181,14 @@ place-top: build/top/detail_place.odb
 $(eval $(call clocked_stage,top,cts,detail_place.odb))
 $(eval $(call clocked_stage,top,global_route,cts.odb))
 $(eval $(call clocked_stage,top,detail_route,global_route.odb))
+$(eval $(call clocked_stage,top,fill,detail_route.odb))
 route-top: build/top/final.odb
 
 # top: the routed database, its DEF and its GDS with the tile's layout in each tile
 # no timing repair on the routed top while its routing leaves markers, since the wires that it would time are not final
-build/top/final.odb: build/top/detail_route.odb
-	@cp build/top/detail_route.def build/top/final.def
-	@cp build/top/detail_route.odb $@
+build/top/final.odb: build/top/fill.odb
+	@cp build/top/fill.def build/top/final.def
+	@cp build/top/fill.odb $@
 build/top/final.gds: build/top/final.odb build/tile/final.gds flow/common/stream_gds.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/stream_gds.py -rd in_def=build/top/final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) build/tile/views/tsu_tile.lef" -rd gds="build/tile/final.gds $(CELL_GDS)" \

@@ -1,0 +1,2 @@
+source flow/tile/open_clocked.tcl
+source flow/common/fill.tcl

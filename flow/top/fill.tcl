@@ -1,0 +1,2 @@
+source flow/top/open_clocked.tcl
+source flow/common/fill.tcl
