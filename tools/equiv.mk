@@ -6,7 +6,7 @@ EQUIV_BUDGET ?= 1800
 EQUIV_MEMORY ?= 8
 
 # stages in flow order
-EQUIV_STAGES := floorplan pins pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final
+EQUIV_STAGES := floorplan pins pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route fill final
 
 # EQUIV_STAGE, else the last stage with a database, else detail_place; EQUIV_DB names any other database
 equiv_stage = $(or $(EQUIV_STAGE),$(lastword detail_place $(foreach stage,$(EQUIV_STAGES),$(if $(wildcard build/$(1)/$(stage).odb build/$(1)/$(stage).def),$(stage)))))
