@@ -37,5 +37,8 @@ if tops != [top.name]:
     print("stream_gds: more than one top cell: " + " ".join(tops))
     raise SystemExit(1)
 
-layout.write(out)
+# no time stamps, so that the same layout streams to the same bytes and a level's sign-off run stays valid for it
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("stream_gds: wrote %s, top cell %s, %d cells" % (out, top.name, layout.cells()))
