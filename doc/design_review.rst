@@ -169,9 +169,10 @@ or run that covers it. A run named
        from the north-east tile's farthest result pin to port 0 is about
        512 um, 119 um of it over the tile.
      - low
-     - The tile drives each result wire from a BUFx12f, and the top's
-       repair buffers it where rows allow. The one-cycle path is judged on
-       the routed wires.
+     - The tile's constraints load each result output with 40 fF, so that
+       its port buffer is sized for the wire, and the top gives each wire
+       over 200 um a repeater halfway (case M1). The one-cycle path is
+       judged on the routed wires.
      - sign-off slack; ``make crossbar``
    * - L4
      - The keep-out's distance to the nearest south tile was given as 63 um;

@@ -42,8 +42,10 @@ M5 along the south edge. The 418 result pins (``res_valid``, ``res_data``,
 ``res_ports``, ``res_seq``) are M5 shapes spread over the whole tile on a
 grid of 1.728 um by 8.64 um between the straps. The top reaches them from M6
 above the tile, so that each result wire leaves the tile at its own place
-instead of through the bus channel. Every output port is driven by a BUFx12f,
-since the result wires run up to about 500 um over other tiles. Clocks,
+instead of through the bus channel. The tile's constraints load each result
+output with 40 fF, the 90th percentile of the routed top's result wires, so
+that repair sizes its port buffer for the wire (BUFx6f to BUFx16f), since the
+result wires run up to about 500 um over other tiles. Clocks,
 resets, scan, ring and ``tile_id`` lie on M4 along the west edge.
 
 Top
@@ -144,7 +146,7 @@ copy0..copy3   the second broadcast stage of a pair of tiles      the bus channe
 The tiles' result wires are not buffered by repair. A repair buffer can
 only stand where rows are, and for the north tiles that is the bus channel,
 so each buffered wire came down into the channel and ran along it. A result
-output drives its wire to the slice directly, from the tile's BUFx12f. A
+output drives its wire to the slice directly, from the tile's port buffer. A
 wire whose estimated length (across, then down to the middle of the slices)
 exceeds 200 um gets one repeater, fixed halfway along the wire in a bank:
 8.64 um along the hub's west or east edge for the tiles beside the hub, and
@@ -174,7 +176,8 @@ Layers and power
 
 The top routes signals on M2 to M7 and crosses the tiles on M6 and M7. Its
 own cells have rails on M1 and M2 and straps on M5, stacked to M8. M8 carries
-straps of 2.0 um, the widest that the rules allow, at a pitch of 21.6 um,
+straps of 2.0 um, the widest that the rules allow, in VDD/VSS pairs at a pitch
+of 21.796 um, one sixth of the distance between the two tile rows' middles,
 and M9 straps of 2.0 um every 3.0 um, alternating VDD and VSS. The M9 straps
 are the top's supply pins, and each tile joins the mesh by via stacks from
 M8 down to every M5 strap that an M8 strap crosses. Each M8 strap pair
@@ -184,8 +187,15 @@ integration notes*, each bump into every M9 strap of its rail under it
 (``scripts/bump_sources.py`` writes those points for sign-off). A study of
 this grid with only the tiles' power gave 1.8% of static drop, against 4.4%
 with the first pass's straps of 1.6 um at a 21.6 um pitch on both layers.
-Sign-off, which draws each tile's power of its own run at the tile, reads
-3.30% on VDD at tile 6 in run top-7, over the top's share of 2.25%.
+Sign-off's drop analysis draws each tile's current (its own run's power)
+from the middle of each of the tile's M5 supply straps, and the 0.12 um M5
+between that point and the nearest stack cost about 8 mV a micron. In run
+top-7 the nearest VDD strap's edge lay 1.96 um from the middle, and VDD
+dropped 3.30% at tile 6. Each pair of M8 straps is therefore placed across
+both rows' middles, the VDD strap's lower edge 0.3 um above the middle and
+the VSS strap's upper edge 0.7 um below it, since the VDD bumps lie further
+from the tiles' middles (trials in ``runs/top_drivers_grid.rst``). Run
+top-11 drops 2.05% on VDD and 2.18% on VSS with the tiles' power.
 
 Scan
 ----

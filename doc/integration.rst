@@ -62,5 +62,10 @@ Timing views
 ------------
 
 Each level's Liberty view is written for one corner per session (SS, TT and
-FF), from constraints without a driving cell on the clock ports, so that the
-clock-to-output arcs of the fast view are the fast corner's.
+FF), from constraints without a driving cell on any input, so that the
+clock-to-output arcs of the fast view are the fast corner's. The top's views
+are written with each tile's view of the same corner. ``make handoff`` writes
+them into ``build/LEVEL/views`` together with the LEF, the netlist, the
+extracted parasitics and the constraints as read (``write_sdc``), beside each
+level's GDS. The top's views come from a routed top that is not signed off,
+so its arcs carry the setup misses listed in the README.

@@ -33,6 +33,11 @@ top-5    detailed routing         n/r           n/r    n/r   638,099  900,570   
 tile-8   routed, ECO             +6.9           0.0   +9.2         0        0       5,020
 top-6    detailed routing      -114.5      -7,874.0   +8.0   117,624   50,321       8,002
 top-7    detailed routing      -222.8     -27,520.0  +8.75   23,327       83       7,870
+tile-9   routed, ECO             +6.4           0.0   +1.4         0        0       5,067
+top-8    detailed routing         n/r           n/r    n/r    19,171      n/r         n/r
+top-9    detailed routing         n/r           n/r    n/r    17,792      n/r         n/r
+top-10   detailed routing      -100.9      -4,954.0  +9.21   17,792       79       7,690
+top-11   detailed routing      -100.7      -5,112.0  +9.21   17,792       40       7,690
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -58,6 +63,19 @@ repeaters of ``top_eight_tiles.rst`` (trial s15), built and signed off by
 of run tile-8 (``make_signoff.rst``). Its DRC figure is the router's last
 count; sign-off's own count of router markers is 87.
 
+Run tile-9 is the tile with its result outputs loaded with 40 fF and the
+scan enable tree's slews repaired in the ECO, and runs top-8 to top-11 the
+top built on it with the M8 straps across the tile rows' middles and the
+router's further calls (``top_drivers_grid.rst``). Run top-8 was stopped in
+detailed routing, once global routing had shown the gain. Run top-9 ran in a
+scratch checkout where, by mistake, a second make of the same target ran
+beside it in the same build folder, so only its global route, identical to
+top-10's, is recorded. Runs top-10 and top-11 are the same
+commit, routed with six and with eight threads: top-10 in the working
+checkout, top-11 by ``make ci`` on a clean clone, and each signed off whole
+after that. Their global routes are identical; the router's time limit makes
+their detailed routes differ.
+
 ``signoff.csv`` holds the figures of the tile's passing sign-off run, written
 by the sign-off command's ``--record``; the command's record check compares
 later runs with it.
@@ -69,10 +87,11 @@ Records:
 - ``top_nine_tiles.rst``: top runs 3a to 3, nine tiles, the hub's placement and the wire estimate.
 - ``check_floorplan_fails.rst``: the floorplan check on bad floorplans and a bad chain.
 - ``early_signoff.rst``: early sign-off of both levels.
-- ``clean_checkout_ci.rst``: the landing check from a clean checkout, nine tiles.
+- ``clean_checkout_ci.rst``: the landing checks from a clean checkout: nine tiles, the first routed one, eight tiles, crossbar slices, tile drivers and grid.
 - ``scan_shift.rst``: scan shift through every chain of the routed tile and the placed top, and three bad layouts.
 - ``fourstate_reset.rst``: control outputs after reset from an unknown start, and the top's power-up reset order.
 - ``equivalence.rst``: equivalence of the routed tile and the placed top with the RTL, and a changed gate.
+- ``top_drivers_grid.rst``: runs tile-9 and top-8 to top-11, the tile's result drivers, the grid across the tile rows' middles, the router's calls.
 - ``tile_routed.rst``: run tile-7, the tile's clock trees, routing, ECO and three sign-off runs.
 - ``top_routed.rst``: run top-4, the top's trees, the tiles' west pins off the track grid, and the congestion.
 - ``own_checks.rst``: flat timing, crossbar, SLVT share and IR split on runs tile-7 and top-4.

@@ -81,3 +81,23 @@ slack.
    OPEN  slack        33 of 36 items passed, 211 s                       (tsu_top, -223.1 ps at SS)
    OPEN  routing      4 of 20 items passed, 454 s                        (tsu_top)
    SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...
+
+Tile drivers and grid
+---------------------
+
+``bash .ci/run`` ran with an empty ``HOME`` on a fresh clone of the commit
+whose tree is that of 46e8b78 (run top-11) and returned 0 after 98 minutes
+13 seconds, 13 minutes more than before, since the router is now called
+until a call no longer removes markers (five calls here, 209 markers down to
+40). The clone rebuilt the tile's routed DEF byte for byte, and the top's
+global route byte for byte against run top-10 in the working checkout,
+which had routed it with six threads.
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 6 s
+   equivalence top final: proved (status 0), 5826 points, 7 s
+   PASS  slack        30 of 30 items passed, 93 s                        (tsu_tile)
+   OPEN  slack        34 of 36 items passed, 251 s                       (tsu_top, -100.7 ps at SS)
+   OPEN  routing      4 of 15 items passed, 492 s                        (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...

@@ -15,36 +15,37 @@ result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 
 The design is **not signed off**. RTL is frozen and the outline is fixed.
 The tile is routed and passes every check of the sign-off command (runs
-tile-8 and top-7). The top is routed with 83 router markers left (against
-50,321 in the floorplan before its crossbar was laid out in slices), and
-its sign-off fails on routing, DRC, LVS, setup, slew and the static drop,
-each listed in `signoff/pending`.
+tile-9 and top-11). The top is routed with 40 router markers left, and its
+sign-off fails on routing, DRC, LVS, setup and slew, each listed in
+`signoff/pending`; its static drop now meets its share.
 
 Targets and results
 -------------------
 
-Figures come from run top-7: `make signoff` on a clean checkout of commit
-9f5401f, which rebuilt both levels to GDS and ran the sign-off of each level
-and the own checks (`runs/make_signoff.rst`). The tile is that of run
-tile-8, rebuilt byte for byte. Bench figures come from the eleven bench runs.
+Figures come from run top-11: `make ci` on a clean clone of commit 46e8b78
+(the clone held the same tree under an earlier message), which passed, then
+on that clone `make handoff`, the sign-off of the tile and of the top and the
+own checks (`runs/top_drivers_grid.rst`). The commits after it change only
+the GDS stream's time stamps, the documents and `signoff/pending`. Bench
+figures come from the eleven bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.9 ps; top -222.8 ps (far tiles' result wires into the crossbar), -51.3 ps on scan-converter outputs | sign-off slack, run top-7 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +9.2 ps; top +8.75 ps | sign-off slack, run top-7 |
-| clock-pin slew at TT | at most 60 ps | tile 24.3 ps; top 30.2 ps | sign-off clocks |
-| port register skew | 30 ps | tile 4.1 ps; top 14.3 ps | sign-off clocks |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top -100.7 ps (input pins into the input stage; crossbar -62.0 ps flat), -61.9 ps on scan-converter outputs | sign-off slack, run top-11 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +9.21 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-11 |
+| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 31.8 ps | sign-off clocks |
+| port register skew | 30 ps | tile 7.3 ps; top 11.9 ps | sign-off clocks |
 | sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 500.0 per 1,000 cycles with 8 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
-| crossbar in one cycle | tile register to port register | single-cycle paths, -222.8 ps on tile 7 to port 3 | sign-off slack, run top-7 |
-| SLVT share | at most 28% of cells | tile 17.0%, top 3.5%, block 14.8% (routed) | `make slvt`, run top-7 |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.242%; top VDD 3.30% at tile 6 with the tiles' power, VSS 1.82% | sign-off ir, run top-7 |
-| slew | at most 320 ps | tile within; top 2,548 pins over at SS, on result wires | sign-off electrical |
-| routing | no marker | tile 0; top 83 router markers (87 in sign-off's count) | runs tile-8, top-7 |
-| DRC and LVS | clean | tile clean; top 4 failing rules in the sampled windows, 49 shorts | sign-off drc, lvs |
-| placed cells | about 333,000 | 8 x 34,650 + 53,610 = 330,810 after trees and repair | sign-off placement |
-| utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas; tile 69.8% routed | floorplan reports |
+| crossbar in one cycle | tile register to port register | single-cycle paths, -62.0 ps flat on tile 7 to port 1 | `make crossbar`, run top-11 |
+| SLVT share | at most 28% of cells | tile 16.3%, top 2.9%, block 14.2% (routed) | `make slvt`, run top-11 |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.05%, VSS 2.18% with the tiles' power | sign-off ir, `make ir-split`, run top-11 |
+| slew | at most 320 ps | tile within; top 397 pins over at SS, on the top's scan enable tree and far result wires | sign-off electrical |
+| routing | no marker | tile 0; top 40 router markers (39 in sign-off's count) | runs tile-9, top-11 |
+| DRC and LVS | clean | tile clean; top 3 failing rules in the sampled windows, 24 shorts | sign-off drc, lvs |
+| placed cells | about 333,000 | 8 x 35,091 + 51,607 = 332,335 after trees and repair | sign-off placement |
+| utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas | floorplan reports |
 | keep-out clearance | at least 5 um | 15.6 um | floorplan check |
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
 | line and branch coverage | 90% | 98.9% lines, 97.6% branches (top); 97.9%, 95.3% (tile) | sign-off coverage |
@@ -65,28 +66,34 @@ Closed:
 - The outline, frozen from the routed areas: tile 62.208 x 118.800 um
   (7,390.3 um2), die 324.864 x 259.200 um (84,204.8 um2).
 - The tile from RTL to GDS: synthesis, scan, clock trees, routing, ECO, fill,
-  GDS and views, with every check of the sign-off command passed (run tile-8,
-  and again in run top-7 from a clean checkout).
-- `make signoff` from a clean checkout, once (run top-7).
+  GDS and views, with every check of the sign-off command passed (runs tile-9
+  and top-11).
+- The top's static drop, within its 2.25% share with the tiles' power
+  counted, with the M8 straps across the tile rows' middles.
+- Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
+  TT and FF, netlist, parasitics and constraints; the top's come from a
+  routed top that is not signed off.
+- `make signoff` from a clean checkout, once (run top-7, on an earlier
+  layout); run top-11 ran the same steps one by one on a clean clone.
 - Own checks: floorplan and scan targets, scan shift through every chain,
-  four-state control outputs after reset, equivalence of layout and RTL.
+  four-state control outputs after reset, equivalence of layout and RTL,
+  SLVT share, static drop split.
 
 Open:
 
-- The top does not route clean: 83 markers remain, 44 of them over the
-  keep-out's north-east corner (`runs/top_eight_tiles.rst`). The route ends
-  at the router's 40-minute limit, so the count depends on the machine's
-  speed (120 in a run beside run top-7).
-- The top misses setup at SS by 222.8 ps on the far tiles' result wires into
-  the crossbar and by 51.3 ps on scan-converter outputs, and 2,548 pins
-  exceed the slew limit, nearly all on result wires (`signoff/pending`).
-  Flat timing across both levels misses setup by 188.9 ps at SS and meets
-  hold (+6.8 ps at FF).
-  The skid and output registers of a bit sit behind clock-gate branches
-  44 ps apart at FF, and the ready inputs reach their clock gates across the
-  whole slice row (design review, cases M2 and M4).
-- The top's static drop on VDD is 3.30% at tile 6 with the tiles' own power
-  counted, against the top's 2.25% share.
+- The top does not route clean: 40 markers remain, 36 of them in the bus
+  channel and along the north tiles' south edge between x 120 and 210 um.
+  The route ends at the router's 40-minute limit, so the count depends on
+  the machine's speed (79 with six threads in run top-10).
+- The top misses setup at SS by 100.7 ps, spread over the input stage (its
+  registers lie about 180 um below the input pins), the far tiles' result
+  wires into the crossbar (-62.0 ps flat), the vertex bus into the tiles and
+  the ready inputs to the port clock gates, and by 61.9 ps on 7
+  scan-converter outputs. 397 pins exceed the slew limit: the top's scan
+  enable tree, which both modes hold constant so that the flow's repair does
+  not see it, and far result wires (`signoff/pending`).
+- Hold inside the tile is +1.4 ps, and flat hold +2.1 ps, little margin for
+  the top's clock.
 - Four mutants survive at the top and their equivalence is argued, not proved
   (`tb/README.rst`).
 - The power-up reset needs `rst_n` held 40 gclk cycles after `ring_rst_n`
@@ -117,7 +124,8 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build outputs go to
 | `make tile`, `make top` | synthesis, floorplan, pins, power grid, scan, placement, placed timing and the floorplan check of one level |
 | `make route-tile`, `make route-top` | clock trees, global and detailed routing (and the tile's ECO) of one level |
 | `make gds-tile`, `make gds-top` | each level's GDS, the top's with the tile's layout in every tile |
-| `make views-tile` | the tile's LEF and its Liberty views at SS, TT and FF from the routed tile, one corner a session |
+| `make views-tile`, `make views-top` | each level's LEF, netlist, constraints and Liberty views at SS, TT and FF from its routed database, one corner a session |
+| `make handoff` | GDS and views of both levels |
 | `make equiv` | equivalence of each level's last netlist with the RTL |
 | `make scan`, `make fourstate`, `make own-checks` | scan shift through every chain, control outputs after reset from an unknown start, flat timing, SLVT share, crossbar path and IR split |
 | `make signoff` | both levels to GDS, the whole sign-off of each, and the project's own checks |
