@@ -123,8 +123,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 close $report
 
-# scan_en tree: a buffer for each 10 um square of loads, and one for each 40 um square of those buffers
-proc buffer_tree {root loads bin master prefix} {
+# scan_en tree, built here since both modes hold the enable constant and repair leaves such nets alone, while
+# sign-off checks their slews: each buffer takes at most 16 loads from one square, leaves of 10 um, trunks of
+# 40 um and branches of 120 um, and one buffer at the pin drives every branch
+proc buffer_tree {root loads bin most master prefix} {
   set block [ord::get_db_block]
   set bins {}
   foreach iterm $loads {
@@ -134,26 +136,36 @@ proc buffer_tree {root loads bin master prefix} {
   set inputs {}
   set count 0
   foreach {key members} $bins {
-    set xs [lmap iterm $members {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $members {lindex [[$iterm getInst] getLocation] 1}]
-    set buffer [odb::dbInst_create $block $master ${prefix}_[incr count]]
-    set net [odb::dbNet_create $block ${prefix}_net_$count]
-    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-    $buffer setPlacementStatus PLACED
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $net
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $members]
+    for {set first 0} {$first < [llength $members]} {incr first $most} {
+      set group [lrange $members $first [expr {$first + $most - 1}]]
+      set xs [lmap iterm $group {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $group {lindex [[$iterm getInst] getLocation] 1}]
+      set buffer [odb::dbInst_create $block $master ${prefix}_[incr count]]
+      set net [odb::dbNet_create $block ${prefix}_net_$count]
+      $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $buffer setPlacementStatus PLACED
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      [$buffer findITerm Y] connect $net
+      [$buffer findITerm A] connect $root
+      lappend inputs [$buffer findITerm A]
     }
-    [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $root
-    lappend inputs [$buffer findITerm A]
   }
   return $inputs
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 set loads [lmap iterm [$scan_enable getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
-set leaves [buffer_tree $scan_enable $loads 10000 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
-buffer_tree $scan_enable $leaves 40000 [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_en_trunk
+set leaves [buffer_tree $scan_enable $loads 10000 16 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
+set trunks [buffer_tree $scan_enable $leaves 40000 16 [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_en_trunk]
+set branches [buffer_tree $scan_enable $trunks 120000 16 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_en_branch]
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set pin_buffer [lindex [buffer_tree $scan_enable $branches 1000000 64 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] scan_en_root] 0]
+[$pin_buffer getInst] setLocation [$pin_box xMax] [$pin_box yMin]
 global_connect
 
 write_db $::env(OUT_DB)
