@@ -70,11 +70,13 @@ set_output_delay {*}$rclk_outside -max 2250 $ring_outputs
 set_output_delay {*}$rclk_outside -min 0 $ring_outputs
 
 # scan chains: one on gclk for each tile, and the last on rclk
-# in func the chain pins only reach scan inputs that scan_en closes, so they get a loose share of the cycle
+# in func the chain pins only reach scan inputs that scan_en closes, so they get a small share of the cycle: at
+# 200 ps the wire from the west pins to the east tile's chain input was the worst end of the placement, and
+# repair gave up on the other ends behind it
 if {$mode eq "shift"} {
   set scan_budget 4000
 } else {
-  set scan_budget 200
+  set scan_budget 50
 }
 set chains [llength [get_ports {scan_in[*]}]]
 for {set chain 0} {$chain < $chains} {incr chain} {

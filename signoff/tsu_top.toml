@@ -60,8 +60,8 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.200]
-output_ns = [0.0, 0.200]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
 
 [[inserted]]
 hold = { scan_en = 0 }
