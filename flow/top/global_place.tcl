@@ -88,8 +88,15 @@ foreach inst [$block getInsts] {
       }
       set front $next
     }
-  } elseif {[regexp {^(u_crossbar\.g_port|g_port\[\d\]\.u_port_stage\.).*g_slice\[(\d+)\]\.(select_q|u_clock_gate)} $name -> - slice]} {
-    # select registers and clock gates serve 64 bits
+  } elseif {[regexp {^g_port\[\d\]\.u_port_stage\..*u_clock_gate} $name]} {
+    # a port register's clock gate goes with the bits that it clocks
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[regexp {slice_q\[(\d+)\]} [[$load getInst] getName] -> bit]} {
+        dict lappend bits_of $inst $bit
+      }
+    }
+  } elseif {[regexp {^u_crossbar\.g_port.*g_slice\[(\d+)\]\.(select_q|u_clock_gate)} $name -> slice]} {
+    # select registers serve 64 bits
     dict lappend bits_of $inst [expr {min(407, 64 * $slice + 32)}]
   }
 }
