@@ -182,13 +182,15 @@ $(eval $(call clocked_stage,top,cts,detail_place.odb))
 $(eval $(call clocked_stage,top,global_route,cts.odb))
 $(eval $(call clocked_stage,top,detail_route,global_route.odb))
 $(eval $(call clocked_stage,top,fill,detail_route.odb))
+$(eval $(call clocked_stage,top,eco,fill.odb))
 route-top: build/top/final.odb
 
 # top: the routed database, its DEF and its GDS with the tile's layout in each tile
-# no timing repair on the routed top while its routing leaves markers, since the wires that it would time are not final
-build/top/final.odb: build/top/fill.odb
-	@cp build/top/fill.def build/top/final.def
-	@cp build/top/fill.odb $@
+# the top's ECO only swaps cells for their SLVT twins, which keeps every routed wire, since the routing still
+# leaves markers and a routing ECO would add to them
+build/top/final.odb: build/top/eco.odb
+	@cp build/top/eco.def build/top/final.def
+	@cp build/top/eco.odb $@
 build/top/final.gds: build/top/final.odb build/tile/final.gds flow/common/stream_gds.py
 	@QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/stream_gds.py -rd in_def=build/top/final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) build/tile/views/tsu_tile.lef" -rd gds="build/tile/final.gds $(CELL_GDS)" \
