@@ -31,9 +31,10 @@ for {set round 1} {$round <= 4} {incr round} {
   if {$count == 0} break
 }
 
-# a swapped cell on a path that now meets hold at the fast corner by under 2 ps goes back
+# a swapped cell on a path that now meets hold at the fast corner by under 5 ps goes back, since this extraction
+# and sign-off's differ by a few picoseconds
 set restored 0
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 2 -corner fast] {
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 5 -corner fast] {
   foreach point [get_property $path points] {
     set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
     if {$inst eq "NULL" || ![dict exists $swapped [$inst getName]]} continue
