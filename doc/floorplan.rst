@@ -211,8 +211,12 @@ follows its first stage, so no chain ends on a first stage. At the top, the
 ``rclk`` flops go behind the tiles' ``rclk`` chains in chain 8. The top's
 segments follow the tiles, so each tile's scan inputs keep the ports that
 the RTL gives them and the layout proves equal to the RTL at the tiles' pins.
-``scan_en`` reaches its loads through a tree of one BUFx4 for each 10 um
-square of loads and one BUFx8 for each 40 um square of those.
+At the top, ``scan_en`` reaches its loads through a tree that stitching
+builds, since both modes hold the enable constant and repair leaves such nets
+alone while sign-off checks their slews. Each buffer takes at most 16 loads
+from one square: BUFx4 leaves of 10 um, BUFx8 trunks of 40 um, BUFx12f
+branches of 120 um and one BUFx16f beside the pin. The tile's ECO repairs the
+slews of its own tree with the enable free.
 
 Check
 -----
@@ -259,16 +263,26 @@ The top routes on M2 to M7 with layer adjustments of 0.45 on M2, 0.3 on M3
 and 0.2 above, which leave the router room for the hub's pins and make the
 global route spread the buses. Its global-route stage repairs hold only,
 since setup repaired on wires that detour round a crowded hub adds buffers
-where the hub is most crowded. The top does not route clean. Global routing
-of run top-7 leaves 23,327 tracks of overflow (117,624 in run top-6), and
-detailed routing stops at the router's 40-minute limit and two further calls
-with 83 markers (50,321 in run top-6), 44 of them over the keep-out's
-north-east corner (``runs/top_eight_tiles.rst``).
+where the hub is most crowded. Detailed routing runs for 40 minutes and then
+up to four further calls with other seeds, and keeps the call that left the
+fewest markers. The top does not route clean: run top-12 leaves 21,618
+tracks of overflow and 111 markers, most of them at the keep-out's
+north-east corner and in the bus channel east of it.
+
+The top's ECO stage then swaps every cell on a path that misses setup at SS,
+or meets it by under 5 ps, for its SLVT twin, and swaps back those on paths
+that meet hold at FF by under 5 ps. The twins share footprint and pins, so
+no wire changes, which matters while the routing leaves markers. In run
+top-12 it swapped 1,749 cells and took setup in the flow's extraction from
+-143.1 ps to -38.0 ps.
 
 Open points
 -----------
 
-The top must still route clean and meet setup. The far tiles' result wires
-run 300 to 500 um to their slices and miss setup by up to 222.8 ps at SS
-(run top-7), and their unbuffered stretches break the slew limit. The
-outline is frozen, so the die may not grow.
+The top must still route clean and meet setup. The crossbar meets its
+cycle after the ECO, but ``sconvK_ready`` misses the enable check of the
+output registers' clock gates by up to 29.0 ps at SS (run top-12), since the
+gated tree puts the check about 100 ps ahead of the registers. The result
+wires that run without a repeater and detour through the hub break the slew
+limit at the crossbar's gates. The outline is frozen, so the die may not
+grow.

@@ -38,6 +38,7 @@ top-8    detailed routing         n/r           n/r    n/r    19,171      n/r   
 top-9    detailed routing         n/r           n/r    n/r    17,792      n/r         n/r
 top-10   detailed routing      -100.9      -4,954.0  +9.21   17,792       79       7,690
 top-11   detailed routing      -100.7      -5,112.0  +9.21   17,792       40       7,690
+top-12   routed, ECO            -29.0        -277.8  +4.87   21,618      111       7,604
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -75,6 +76,15 @@ commit, routed with six and with eight threads: top-10 in the working
 checkout, top-11 by ``make ci`` on a clean clone, and each signed off whole
 after that. Their global routes are identical; the router's time limit makes
 their detailed routes differ.
+
+Run top-12 is the top with the scan enable tree by load count, a 50 ps
+budget on the scan ports in ``func`` and the threshold ECO stage
+(``top_eco_slvt.rst``), at commit ee8071a in the working checkout, with the
+tile of run tile-9, whose sign-off was run again on its GDS streamed without
+time stamps (SIGNOFF PASS, same figures). Its overflow is the global route's
+after the hold repair, and its WNS and TNS come after the ECO stage, which
+read -143.1 ps and -5.90 ns before it in the flow's own extraction. The
+clean-clone CI run of the same commit routed the top to 254 markers.
 
 ``signoff.csv`` holds the figures of the tile's passing sign-off run, written
 by the sign-off command's ``--record``; the command's record check compares

@@ -101,3 +101,23 @@ which had routed it with six threads.
    OPEN  slack        34 of 36 items passed, 251 s                       (tsu_top, -100.7 ps at SS)
    OPEN  routing      4 of 15 items passed, 492 s                        (tsu_top)
    SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...
+
+Threshold ECO
+-------------
+
+``bash .ci/run`` ran with an empty ``HOME`` on a fresh clone of commit
+ee8071a (run top-12) and returned 0 after 85 minutes 33 seconds, while the
+working checkout's sign-off ran beside it. The clone rebuilt the tile's
+routed DEF byte for byte and reached the same global route of the top
+(21,618 tracks of overflow). Its router calls left 297, 254 and 254
+markers, against 367 down to 111 in the working checkout with the machine
+less loaded, and its ECO stage left the same setup figure at sign-off.
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 4 s
+   equivalence top final: proved (status 0), 5826 points, 4 s
+   PASS  slack        30 of 30 items passed, 74 s                        (tsu_tile)
+   OPEN  slack        35 of 36 items passed, 220 s                       (tsu_top, -29.1 ps at SS)
+   OPEN  routing      4 of 31 items passed, 440 s                        (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...

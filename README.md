@@ -14,37 +14,42 @@ result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 ![Routed top, M6 and M7](doc/images/top_routed.png)
 
 The design is **not signed off**. RTL is frozen and the outline is fixed.
-The tile is routed and passes every check of the sign-off command (runs
-tile-9 and top-11). The top is routed with 40 router markers left, and its
-sign-off fails on routing, DRC, LVS, setup and slew, each listed in
-`signoff/pending`; its static drop now meets its share.
+The tile is routed and passes every check of the sign-off command (run
+tile-9, signed off again in run top-12 on its GDS streamed without time
+stamps). The top is routed with 111 router markers left, and its sign-off
+fails on routing, DRC, LVS, setup (-29.0 ps at SS on 20 ends) and slew, each
+listed in `signoff/pending`; its static drop meets its share and the crossbar
+meets its single cycle.
 
 Targets and results
 -------------------
 
-Figures come from run top-11: `make ci` on a clean clone of commit 46e8b78
-(the clone held the same tree under an earlier message), which passed, then
-on that clone `make handoff`, the sign-off of the tile and of the top and the
-own checks (`runs/top_drivers_grid.rst`). The commits after it change only
-the GDS stream's time stamps, the documents and `signoff/pending`. Bench
-figures come from the eleven bench runs.
+Figures come from run top-12: the flow on the working checkout at commit
+ee8071a (the tile of run tile-9 unchanged, the top rebuilt from synthesis
+through the ECO stage), then `make handoff`, the sign-off of the tile and of
+the top and the own checks (`runs/top_eco_slvt.rst`). `make ci` on a clean
+clone of ee8071a passed in 85 minutes; its detailed route of the top
+differs, since the router stops at a time limit (254 markers on a loaded
+machine), and its setup reads -29.1 ps. The commits
+after ee8071a change only documents and `signoff/pending`. Bench figures come
+from the eleven bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top -100.7 ps (input pins into the input stage; crossbar -62.0 ps flat), -61.9 ps on scan-converter outputs | sign-off slack, run top-11 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +9.21 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-11 |
-| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 31.8 ps | sign-off clocks |
-| port register skew | 30 ps | tile 7.3 ps; top 11.9 ps | sign-off clocks |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top -29.0 ps on 20 of 22,999 ends (`sconv0_ready` into port 0's output-register clock gates), TNS -0.28 ns; flat -17.5 ps | sign-off slack, `make flat-timing`, run top-12 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +4.87 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-12 |
+| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 34.7 ps | sign-off clocks |
+| port register skew | 30 ps | tile 7.3 ps; top 19.8 ps | sign-off clocks |
 | sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 500.0 per 1,000 cycles with 8 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
-| crossbar in one cycle | tile register to port register | single-cycle paths, -62.0 ps flat on tile 7 to port 1 | `make crossbar`, run top-11 |
-| SLVT share | at most 28% of cells | tile 16.3%, top 2.9%, block 14.2% (routed) | `make slvt`, run top-11 |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.05%, VSS 2.18% with the tiles' power | sign-off ir, `make ir-split`, run top-11 |
-| slew | at most 320 ps | tile within; top 397 pins over at SS, on the top's scan enable tree and far result wires | sign-off electrical |
-| routing | no marker | tile 0; top 40 router markers (39 in sign-off's count) | runs tile-9, top-11 |
-| DRC and LVS | clean | tile clean; top 3 failing rules in the sampled windows, 24 shorts | sign-off drc, lvs |
-| placed cells | about 333,000 | 8 x 35,091 + 51,607 = 332,335 after trees and repair | sign-off placement |
+| crossbar in one cycle | tile register to port register | single-cycle paths, all four ports meet, worst +17.5 ps (tile 6 to port 2) | `make crossbar`, run top-12 |
+| SLVT share | at most 28% of cells | tile 16.3%, top 6.3%, block 14.8% (routed, after the ECO) | `make slvt`, run top-12 |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.05%, VSS 2.18% with the tiles' power | sign-off ir, `make ir-split`, run top-12 |
+| slew | at most 320 ps | tile within; top 606 pins over at SS, on the far result wires into the crossbar and 34 clock-gate scan enable pins | sign-off electrical |
+| routing | no marker | tile 0; top 111 router markers (115 in sign-off's count) | runs tile-9, top-12 |
+| DRC and LVS | clean | tile clean; top 5 failing rules in the sampled windows, M6.W.2 at every grid stack from M8 to M5 among them, 65 shorts | sign-off drc, lvs |
+| placed cells | about 333,000 | 8 x 35,091 + 50,537 = 331,265 after trees and repair | sign-off placement |
 | utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas | floorplan reports |
 | keep-out clearance | at least 5 um | 15.6 um | floorplan check |
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
@@ -67,31 +72,41 @@ Closed:
   (7,390.3 um2), die 324.864 x 259.200 um (84,204.8 um2).
 - The tile from RTL to GDS: synthesis, scan, clock trees, routing, ECO, fill,
   GDS and views, with every check of the sign-off command passed (runs tile-9
-  and top-11).
+  and top-12).
 - The top's static drop, within its 2.25% share with the tiles' power
   counted, with the M8 straps across the tile rows' middles.
+- The crossbar's single cycle: every tile result to port register path meets
+  setup at SS after the top's ECO stage, which swaps the cells of failing
+  paths for their SLVT twins on the routed database without touching a wire.
 - Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
   TT and FF, netlist, parasitics and constraints; the top's come from a
   routed top that is not signed off.
 - `make signoff` from a clean checkout, once (run top-7, on an earlier
-  layout); run top-11 ran the same steps one by one on a clean clone.
+  layout); run top-12 ran the same steps one by one on the working checkout.
 - Own checks: floorplan and scan targets, scan shift through every chain,
   four-state control outputs after reset, equivalence of layout and RTL,
-  SLVT share, static drop split.
+  SLVT share, static drop split, crossbar path.
 
 Open:
 
-- The top does not route clean: 40 markers remain, 36 of them in the bus
-  channel and along the north tiles' south edge between x 120 and 210 um.
-  The route ends at the router's 40-minute limit, so the count depends on
-  the machine's speed (79 with six threads in run top-10).
-- The top misses setup at SS by 100.7 ps, spread over the input stage (its
-  registers lie about 180 um below the input pins), the far tiles' result
-  wires into the crossbar (-62.0 ps flat), the vertex bus into the tiles and
-  the ready inputs to the port clock gates, and by 61.9 ps on 7
-  scan-converter outputs. 397 pins exceed the slew limit: the top's scan
-  enable tree, which both modes hold constant so that the flow's repair does
-  not see it, and far result wires (`signoff/pending`).
+- The top does not route clean: 111 markers remain, most of them at the
+  keep-out's north-east corner and in the bus channel east of it. Run top-11,
+  whose placement differed, left 40. The route ends at the router's
+  40-minute limit, so the count depends on the machine's speed (254 in the
+  clean-clone CI run of the same commit).
+- The top misses setup at SS by 29.0 ps on 20 ends: `sconvK_ready` into the
+  enable check of the output registers' clock gates, which the gated tree
+  puts about 100 ps ahead of the registers' mean arrival, the reference of
+  the input delay, and two input-stage bits. A load-enable mux in front of the
+  output registers took those paths off the gates in a trial, but routed
+  worse, and the RTL was left as frozen (`runs/top_eco_slvt.rst`).
+- 606 pins exceed the slew limit: the result wires that run unbuffered and
+  detour through the crowded hub, and 34 clock-gate scan enable pins, where
+  setup repair rebuilt the last levels of the hand-built scan enable tree,
+  since nothing marks it as fixed.
+- DRC rule M6.W.2 at every via stack from the M8 straps to M5: the stacks'
+  M6 pads take the straps' 2 um width. Narrower straps clear it but raised
+  the static drop over the top's share in a trial.
 - Hold inside the tile is +1.4 ps, and flat hold +2.1 ps, little margin for
   the top's clock.
 - Four mutants survive at the top and their equivalence is argued, not proved
@@ -122,7 +137,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. Build outputs go to
 | target | what it does |
 |---|---|
 | `make tile`, `make top` | synthesis, floorplan, pins, power grid, scan, placement, placed timing and the floorplan check of one level |
-| `make route-tile`, `make route-top` | clock trees, global and detailed routing (and the tile's ECO) of one level |
+| `make route-tile`, `make route-top` | clock trees, global and detailed routing and the ECO stage of one level |
 | `make gds-tile`, `make gds-top` | each level's GDS, the top's with the tile's layout in every tile |
 | `make views-tile`, `make views-top` | each level's LEF, netlist, constraints and Liberty views at SS, TT and FF from its routed database, one corner a session |
 | `make handoff` | GDS and views of both levels |
