@@ -215,7 +215,10 @@ At the top, ``scan_en`` reaches its loads through a tree that stitching
 builds, since both modes hold the enable constant and repair leaves such nets
 alone while sign-off checks their slews. Each buffer takes at most 16 loads
 from one square: BUFx4 leaves of 10 um, BUFx8 trunks of 40 um, BUFx12f
-branches of 120 um and one BUFx16f beside the pin. The tile's ECO repairs the
+branches of 120 um and one BUFx16f beside the pin. Timing-driven global
+placement already buffers the net, though, so in run top-12 the tree stands
+over those buffers, one for each leaf, and 34 clock-gate scan enable pins
+break the slew limit (``runs/top_eco_slvt.rst``). The tile's ECO repairs the
 slews of its own tree with the enable free.
 
 Check

@@ -165,9 +165,15 @@ at FF.
 
 Slew got worse: 506 of the 606 pins are crossbar gate inputs on result
 wires that run without a repeater and detour through the crowded hub, and
-34 are scan enable pins of port clock gates. The tree that stitching built
-for ``scan_en`` was rebuilt in its last levels by setup repair, which put
-one BUFx3 on gates 110 um apart, since nothing marks the tree as fixed.
+34 are scan enable pins of port clock gates. In run top-12 every one of the
+9,744 scan enable pins is driven by a buffer of the repair, not by the tree
+that stitching builds: timing-driven global placement already buffers the
+``scan_en`` net before stitching, so the tree is built over those buffers
+(one each), and later setup repair regroups them, for instance one BUFx3
+for gates 110 um apart. A scratch run that marked the tree as fixed showed
+the buffers in place at stitching. The next step is to keep the net
+unbuffered until stitching (or take those buffers out there) and mark the
+tree as fixed; it was not run to a routed top.
 Routing and LVS got worse with the placement, not with the ECO, which
 touches no wire.
 

@@ -101,9 +101,9 @@ Open:
   output registers took those paths off the gates in a trial, but routed
   worse, and the RTL was left as frozen (`runs/top_eco_slvt.rst`).
 - 606 pins exceed the slew limit: the result wires that run unbuffered and
-  detour through the crowded hub, and 34 clock-gate scan enable pins, where
-  setup repair rebuilt the last levels of the hand-built scan enable tree,
-  since nothing marks it as fixed.
+  detour through the crowded hub, and 34 clock-gate scan enable pins. Global
+  placement already buffers the `scan_en` net before stitching, so the tree
+  built there stands over those buffers, which later repair regroups.
 - DRC rule M6.W.2 at every via stack from the M8 straps to M5: the stacks'
   M6 pads take the straps' 2 um width. Narrower straps clear it but raised
   the static drop over the top's share in a trial.
