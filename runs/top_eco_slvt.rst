@@ -171,9 +171,16 @@ that stitching builds: timing-driven global placement already buffers the
 ``scan_en`` net before stitching, so the tree is built over those buffers
 (one each), and later setup repair regroups them, for instance one BUFx3
 for gates 110 um apart. A scratch run that marked the tree as fixed showed
-the buffers in place at stitching. The next step is to keep the net
-unbuffered until stitching (or take those buffers out there) and mark the
-tree as fixed; it was not run to a routed top.
+the buffers in place at stitching. A further trial (n) marked the net as
+fixed from the scan swap to the stitch, and the stitched tree as fixed after
+it. The tree then drove all 9,744 pins through global route, with at most
+16 loads a buffer, though the clock-tree stage moved registers so that one
+leaf's loads spread over 185 um. On the global route's own estimates, with
+the enable free, 7 scan enable pins exceed 320 ps (worst 404 ps) against 70
+(worst 446 ps) in run top-12, and the trial reads 18,809 tracks of
+overflow, -188.2 ps, -10,167 ps and -9.3 ps of hold. It was not routed, and
+the flow change is not in the tree; rebuilding the leaves after the clock
+tree would cover the moved registers.
 Routing and LVS got worse with the placement, not with the ECO, which
 touches no wire.
 
