@@ -93,6 +93,7 @@ j       e, placement seed 3                                 22,802    -180.9   -
 k       e less the price                                    21,618    -197.5   -13,231  -11.7
 l       k, and a load-enable mux on each output register    19,626    -222.2   -91,007   -3.4
 m       b, and the arrival register in the bus channel      47,954    -175.2   -34,344   -7.1
+n       k, scan_en unbuffered until stitching               18,809    -188.2   -10,167   -9.3
 ======  ================================================  ========  ========  ========  =====
 
 - Trial a ran ``repair_design`` once at global route with the enable free,
