@@ -75,3 +75,30 @@ The drop of run top-6 (2.47% on VSS) came from a run whose power figure,
 A fourth call of the router on the routed top of this run, with a changed
 seed and a 10-minute limit, took the 83 markers to 73 in a scratch session;
 the flow does not make that call.
+
+make signoff on the built tree (run top-12)
+-------------------------------------------
+
+``make signoff`` ran once more on the working checkout at commit ccfb5cf,
+whose flow is that of ee8071a, with every stage of run top-12 already
+built. Make rebuilt nothing but the two GDS streams (the same bytes), then
+ran both sign-offs and the own checks, and returned 2 after 47 minutes 53
+seconds, since the top fails.
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN tsu_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical, record; ...
+   SCAN SHIFT PASS (tile and top, every chain)
+   FOURSTATE PASS (tile and top, RTL and netlist)
+   equivalence tile final: proved (status 0), 608 points, 5 s
+   equivalence top final: not proved: no answer within the budget (status 2), 0 points, 466 s
+   PASS slvt, PASS ir_split, FAIL flat_timing SS setup WNS -17.5 ps, PASS flat_timing FF hold WNS +2.1 ps
+   PASS crossbar single-cycle setup at SS
+
+The top's equivalence found no relation between the registers because the
+working build's synthesis stages, which the check takes as hints, came from
+an earlier synthesis of a trial RTL: the build had been put together from
+scratch folders. Synthesis run again gave the same netlist byte for byte,
+and with its stages the check proved the top (status 0, 5,826 points,
+5 s), as it did on the clean clone of ee8071a.

@@ -82,7 +82,9 @@ Closed:
   TT and FF, netlist, parasitics and constraints; the top's come from a
   routed top that is not signed off.
 - `make signoff` from a clean checkout, once (run top-7, on an earlier
-  layout); run top-12 ran the same steps one by one on the working checkout.
+  layout), and on the built tree of run top-12 (`runs/make_signoff.rst`),
+  where the top's equivalence proved only after its synthesis hints, left
+  over from a trial, were made again.
 - Own checks: floorplan and scan targets, scan shift through every chain,
   four-state control outputs after reset, equivalence of layout and RTL,
   SLVT share, static drop split, crossbar path.
