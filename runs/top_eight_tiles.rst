@@ -127,8 +127,8 @@ s15     s14, the over-hub tiles' bank between keep-out and slices   23,327    57
 s16     s15, repeaters on 1,015 wires over 250 um                   23,865    1,429    -285.8    7,079
 ======  ==========================================================  ========  =======  ========  ======
 
-Trial s3's router gave up after its first start (DRT-9910: nets met in far
-more places than rounds can part). In trial s15 the router reached 572
+Trial s3's router gave up after its first start, since nets met in far
+more places than its rounds could part. In trial s15 the router reached 572
 markers and was then stopped by the 20-minute limit in the middle of a
 round, at 7,739; a second call took that to 905. Trial s16's second call
 raised its first call's 863 to 1,429. An ECO stage that repaired setup on

@@ -60,11 +60,9 @@ M7      1,737,138   1,325,553    76.3%
 
 The repair on global-route wires took setup to -360.4 ps (TNS -92.9 ns) and
 hold to -80.0 ps with 3,109 more hold buffers. Detailed routing then stopped
-after its first start::
-
-  DRT-0199  Number of violations = 922253.
-  DRT-9984  Why: 60142 nets met in far more places than rounds can part.
-  DRT-9976  1 start(s) in a row left 922253 violations or more, and the router rests.
+after its first start with 922,253 violations, reporting that 60,142 nets met
+in far more places than its rounds could part (the log excerpt is in
+``tools/logs``).
 
 The same global route with no layer adjustments at all left 50.3% of the die
 above 100%, so the adjustments are not the cause.

@@ -68,8 +68,7 @@ tally "$out/normalize.log" "adder and normalizer"
 # four-state run in the simulator
 head -n 3000 "$out/vectors.txt" > "$out/xcheck_vectors.txt"
 printf '%s\n' "$here/tsu_fma_xcheck_tb.sv" "${sources[@]}" > "$out/xcheck.f"
-poppy sim -f "$out/xcheck.f" --top tsu_fma_xcheck_tb --seed "$seed" +vectors="$out/xcheck_vectors.txt" \
-  > "$out/xcheck.log" 2>&1
+"$root/tools/fma_fourstate.sh" "$out/xcheck.f" "$seed" "$out/xcheck_vectors.txt" > "$out/xcheck.log" 2>&1
 tally "$out/xcheck.log" "four-state simulator"
 
 echo "$passed passed, $failed failed"
