@@ -31,7 +31,9 @@ the top and the own checks (`runs/top_eco_slvt.rst`). `make ci` on a clean
 clone of ee8071a passed in 85 minutes; its detailed route of the top
 differs, since the router stops at a time limit (254 markers on a loaded
 machine), and its setup reads -29.1 ps. The commits
-after ee8071a change only documents and `signoff/pending`. Bench figures come
+after ee8071a change only documents, `signoff/pending`, tool notes and the
+fused unit's test script, which now calls its four-state run through
+`tools/` (run once by hand with 20,000 random vectors, passing). Bench figures come
 from the eleven bench runs.
 
 | target | specification | measured | source |
