@@ -30,6 +30,24 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
+
+# each scan enable leaf goes back to the middle of its loads, which repair and legalization have moved since the
+# stitch
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_en_leaf_* [$inst getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -4,7 +4,27 @@ estimate_parasitics -placement
 
 # a buffer at every port, then slew, capacitance and fanout repair
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+# with the enable held, repair would skip the scan enable nets, whose upper levels span the die
+unset_case_analysis [get_ports scan_en]
 repair_design -max_wire_length 1000
+set_case_analysis 0 [get_ports scan_en]
+
+# the whole scan enable tree stays as it now stands, since setup repair would take out buffers on a constant net
+set front [list [[$block findBTerm scan_en] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set front $next
+}
 
 # setup repair under ideal clocks, held to the 70% that the floorplan check allows; the check counts a tile by its
 # cells, the repair by its outline

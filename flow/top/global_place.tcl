@@ -173,13 +173,16 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
 # a tile's result output drives its wire to the slice unbuffered, so that no repair buffer draws the wire down into
 # the channel; a wire longer than the reach gets one repeater halfway along its path, fixed there, since placement
 # gains nothing by moving a buffer along a two-pin wire and lets it drift to one end; its bank lies along the hub's
-# west or east edge for the tiles beside the hub, and between the keep-out and the slices for those over it
+# west or east edge for the tiles beside the hub, and between the keep-out and the slices for those over it; the
+# reach is 120 um, since direct wires from 100 um up broke the 320 ps slew limit at their eight crossbar gates
 dict set boxes core [list [list $slices_west $slice_north $slices_east [lindex $keepout 1]] \
   [list $slices_west [lindex $keepout 1] [lindex $keepout 0] $hub_north]]
 set banks [dict create \
   west [list $hub_west $hub_south $slices_west $hub_north] \
   east [list $slices_east $hub_south $hub_east $hub_north] \
-  north [list $slices_west $slice_north $slices_east [expr {[lindex $keepout 1] - 0.5}]]]
+  north [list $slices_west $slice_north $slices_east [expr {[lindex $keepout 1] - 0.5}]] \
+  channel_west [list [expr {[$core xMin] / double($dbu)}] $hub_north $hub_west $channel_north] \
+  channel_east [list $hub_east $hub_north [expr {[$core xMax] / double($dbu)}] $channel_north]]
 
 # free places in the banks' rows, less the fixed cells already there
 set taken_spans {}
@@ -230,7 +233,29 @@ proc free_spot {bank x y width} {
 }
 
 set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set reach 200.0
+proc repeat {net left bottom orient} {
+  upvar block block repeater_master repeater_master repeated repeated repeated_by repeated_by side side
+  set repeated_net [odb::dbNet_create $block "result_repeated_$repeated"]
+  set repeater [odb::dbInst_create $block $repeater_master "result_repeater_$repeated"]
+  $net setDoNotTouch 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $repeated_net
+    }
+  }
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated_net
+  $repeater setOrient $orient
+  $repeater setLocation $left $bottom
+  $repeater setPlacementStatus FIRM
+  $net setDoNotTouch 1
+  $repeated_net setDoNotTouch 1
+  dict incr repeated_by $side
+  incr repeated
+  return $repeated_net
+}
+set reach 120.0
 set slice_y [expr {($hub_south + $slice_north) / 2}]
 set direct 0
 set repeated 0
@@ -255,6 +280,24 @@ dict for {tile inst} $tiles {
       continue
     }
 
+    # a north-row tile beside the hub first runs down to the bus channel and then along it into the hub, and a wire
+    # from the far part of such a tile gets a first repeater where it meets the channel
+    if {$side ne "north" && $y > $channel_north} {
+      set bank_x [expr {$side eq "east" ? ($slices_east + $hub_east) / 2 : ($hub_west + $slices_west) / 2}]
+      set channel_y [expr {($hub_north + $channel_north) / 2}]
+      if {($y - $channel_y) + abs($x - $bank_x) > $reach} {
+        lassign [dict get $banks channel_$side] x0 y0 x1 y1
+        set spot_x [expr {min(max($x, $x0), $x1)}]
+        lassign [free_spot [dict get $banks channel_$side] $spot_x $channel_y [$repeater_master getWidth]] left bottom orient
+        set net [repeat $net $left $bottom $orient]
+        set x [expr {($left + [$repeater_master getWidth] / 2) / double($dbu)}]
+        set y [expr {$bottom / double($dbu)}]
+        set across [expr {abs($x - $slice_x)}]
+        set down [expr {abs($y - $slice_y)}]
+        if {$across + $down <= $reach} continue
+      }
+    }
+
     # halfway: a side tile's wire runs across into the hub and then down, a north tile's wire down and then across
     set half [expr {($across + $down) / 2}]
     lassign [dict get $banks $side] x0 y0 x1 y1
@@ -268,28 +311,11 @@ dict for {tile inst} $tiles {
     set spot_x [expr {min(max($spot_x, $x0), $x1)}]
     set spot_y [expr {min(max($spot_y, $y0), $y1)}]
     lassign [free_spot [dict get $banks $side] $spot_x $spot_y [$repeater_master getWidth]] left bottom orient
-
-    set repeated_net [odb::dbNet_create $block "result_repeated_$repeated"]
-    set repeater [odb::dbInst_create $block $repeater_master "result_repeater_$repeated"]
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal]} {
-        $load disconnect
-        $load connect $repeated_net
-      }
-    }
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $repeated_net
-    $repeater setOrient $orient
-    $repeater setLocation $left $bottom
-    $repeater setPlacementStatus FIRM
-    $net setDoNotTouch 1
-    $repeated_net setDoNotTouch 1
-    dict incr repeated_by $side
-    incr repeated
+    repeat $net $left $bottom $orient
   }
 }
 global_connect
-puts "global place: $direct result wires direct, $repeated through a repeater ($repeated_by)"
+puts "global place: $direct result wires direct, $repeated repeaters ($repeated_by)"
 
 # each broadcast copy in the bus channel along its two tiles' bus edges, above the keep-out where it reaches
 dict for {tile inst} $tiles {

@@ -33,12 +33,14 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch $m8_pitch -off
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# a stack's M6 pad would take the whole 2 um of the M8 strap, over M6's greatest width of 0.64 um, so each cut
+# from M5 to M7 gets a pad of its own; the cut count, and with it the drop, stays as it was
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # each tile joins the mesh by via stacks from M8 down to its M5 straps
 define_pdn_grid -name tiles -macro -cells tsu_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch {0.078 0.078} -split_cuts {M6 0.078}
 pdngen
 
 write_db $::env(OUT_DB)

@@ -125,7 +125,7 @@ close $report
 
 # scan_en tree, built here since both modes hold the enable constant and repair leaves such nets alone, while
 # sign-off checks their slews: each buffer takes at most 16 loads from one square, leaves of 10 um, trunks of
-# 40 um and branches of 120 um, and one buffer at the pin drives every branch
+# 40 um and branches of 120 um
 proc buffer_tree {root loads bin most master prefix} {
   set block [ord::get_db_block]
   set bins {}
@@ -159,14 +159,44 @@ proc buffer_tree {root loads bin most master prefix} {
   return $inputs
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
+$scan_enable setDoNotTouch 0
 set loads [lmap iterm [$scan_enable getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
 set leaves [buffer_tree $scan_enable $loads 10000 16 [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] scan_en_leaf]
 set trunks [buffer_tree $scan_enable $leaves 40000 16 [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] scan_en_trunk]
 set branches [buffer_tree $scan_enable $trunks 120000 16 [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] scan_en_branch]
+
+# the pin reaches the branches through a chain of buffers at its own height, one for each third of the die's
+# width, each driving the next and the branches in its third, since one net to every branch spans the die and its
+# slew reached 1.7 ns at global route
 set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
-set pin_buffer [lindex [buffer_tree $scan_enable $branches 1000000 64 [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] scan_en_root] 0]
-[$pin_buffer getInst] setLocation [$pin_box xMax] [$pin_box yMin]
+set core [$block getCoreArea]
+set third [expr {[$core dx] / 3}]
+set previous $scan_enable
+for {set part 0} {$part < 3} {incr part} {
+  set spine [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] scan_en_spine_$part]
+  set net [odb::dbNet_create $block scan_en_spine_net_$part]
+  $spine setLocation [expr {[$core xMin] + int(($part + 0.5) * $third)}] [$pin_box yMin]
+  $spine setPlacementStatus PLACED
+  [$spine findITerm A] connect $previous
+  [$spine findITerm Y] connect $net
+  foreach input $branches {
+    set x [lindex [[$input getInst] getLocation] 0]
+    if {min(2, int(($x - [$core xMin]) / $third)) == $part} {
+      $input disconnect
+      $input connect $net
+    }
+  }
+  set previous $net
+}
 global_connect
+
+# the leaves and trunks stay as built; the spine and branch nets are left to repair, with the enable free
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_(leaf|trunk)_} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
 
 write_db $::env(OUT_DB)
 write_def $::env(OUT_DEF)

@@ -27,6 +27,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# timing-driven placement would buffer the enable by its own rules, and the stitch builds its tree instead
+$scan_enable setDoNotTouch 1
+
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
 puts "scan swap: $swapped flops replaced, $left plain flops left"
 if {$left > 0} {
