@@ -51,9 +51,15 @@ close $report
 # 2 um, over M6's greatest width of 0.64 um; single cuts get M6 patches of 54 nm for the least area, so they stand
 # 88 nm apart to keep 32 nm of M6 between them; the kit's fixed vias stream as drawn, and their V7 array closes
 # with 11 nm of M7 past its end cuts; straps and their places are those of the pdn stage
+# the M9 pins go too, since pdngen draws no strap where a pin already stands
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     odb::dbSWire_destroy $swire
+  }
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
   }
 }
 set_voltage_domain -name CORE -power VDD -ground VSS
