@@ -214,7 +214,8 @@ or run that covers it. A run named
        about 340 um unbuffered, and tile 4, which overlaps the hub's east
        edge by 3.5 um, was taken as a tile over the hub.
      - medium
-     - Every tile's wires are measured against the reach, now 200 um; a
+     - Every tile's wires are measured against the reach, 200 um then and
+       120 um from run top-13, whose slews at the crossbar gates set it; a
        tile's side is that of its centre; tiles 2 and 3 have a bank between
        the slices and the keep-out.
      - trials s14 and s15; sign-off slack and electrical of run top-7

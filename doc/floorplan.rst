@@ -148,14 +148,19 @@ only stand where rows are, and for the north tiles that is the bus channel,
 so each buffered wire came down into the channel and ran along it. A result
 output drives its wire to the slice directly, from the tile's port buffer. A
 wire whose estimated length (across, then down to the middle of the slices)
-exceeds 200 um gets one repeater, fixed halfway along the wire in a bank:
+exceeds 120 um gets one repeater, fixed halfway along the wire in a bank:
 8.64 um along the hub's west or east edge for the tiles beside the hub, and
-between the slices and the keep-out for the two tiles over it. That takes
-1,927 of the 3,344 result wires (510 west, 953 east, 464 under the keep-out).
-The reach is set by the slew limit of 320 ps at SS, which unbuffered wires
-of 250 um and more broke on the routed layout, and each repeater is fixed
-because placement gains nothing by moving a buffer along a two-pin wire and
-lets it drift to one end (``runs/top_eight_tiles.rst``, trials s10 to s16).
+between the slices and the keep-out for the two tiles over it. A wire from a
+north-row tile beside the hub runs down to the bus channel and then along
+it, and where the rest of its way from the channel would exceed the reach,
+it gets a first repeater in the channel where it meets it. That takes 3,064
+of the 3,344 result wires and 3,687 repeaters (795 west, 2,063 east, 829
+under the keep-out). The reach is set by the slew limit of 320 ps at SS:
+on run top-12's routed layout, direct wires from 100 um up, with eight
+crossbar gate inputs each, broke it (``runs/top_grid_scan_repeaters.rst``).
+Each repeater is fixed because placement gains nothing by moving a buffer
+along a two-pin wire and lets it drift to one end
+(``runs/top_eight_tiles.rst``, trials s10 to s16).
 The slices and the core region stop short of the banks along the hub's
 edges. The bank under the keep-out lies in the core region, whose cells are
 placed around its fixed repeaters.
@@ -180,7 +185,10 @@ straps of 2.0 um, the widest that the rules allow, in VDD/VSS pairs at a pitch
 of 21.796 um, one sixth of the distance between the two tile rows' middles,
 and M9 straps of 2.0 um every 3.0 um, alternating VDD and VSS. The M9 straps
 are the top's supply pins, and each tile joins the mesh by via stacks from
-M8 down to every M5 strap that an M8 strap crosses. Each M8 strap pair
+M8 down to every M5 strap that an M8 strap crosses. Each cut from M5 to M7
+has its own M6 pad, because one pad for all of a stack's cuts would take the
+2 um of the M8 strap, over M6's greatest width of 0.64 um; the ECO stage
+draws these stacks (see Routing). Each M8 strap pair
 blocks the M6 tracks under it over the tiles, about 18.5% of M6 there, which
 is why M8 is not denser. The grid is fed at the assumed bumps of *Boiro-TSU
 integration notes*, each bump into every M9 strap of its rail under it
@@ -195,7 +203,8 @@ dropped 3.30% at tile 6. Each pair of M8 straps is therefore placed across
 both rows' middles, the VDD strap's lower edge 0.3 um above the middle and
 the VSS strap's upper edge 0.7 um below it, since the VDD bumps lie further
 from the tiles' middles (trials in ``runs/top_drivers_grid.rst``). Run
-top-11 drops 2.05% on VDD and 2.18% on VSS with the tiles' power.
+top-13 drops 2.15% on VDD and 2.23% on VSS with the tiles' power, with 22
+cuts in each stack (``runs/top_grid_scan_repeaters.rst``).
 
 Scan
 ----
@@ -214,12 +223,15 @@ the RTL gives them and the layout proves equal to the RTL at the tiles' pins.
 At the top, ``scan_en`` reaches its loads through a tree that stitching
 builds, since both modes hold the enable constant and repair leaves such nets
 alone while sign-off checks their slews. Each buffer takes at most 16 loads
-from one square: BUFx4 leaves of 10 um, BUFx8 trunks of 40 um, BUFx12f
-branches of 120 um and one BUFx16f beside the pin. Timing-driven global
-placement already buffers the net, though, so in run top-12 the tree stands
-over those buffers, one for each leaf, and 34 clock-gate scan enable pins
-break the slew limit (``runs/top_eco_slvt.rst``). The tile's ECO repairs the
-slews of its own tree with the enable free.
+from one square: BUFx4 leaves of 10 um, BUFx8 trunks of 40 um and BUFx12f
+branches of 120 um. A chain of three BUFx16f at the pin's height, one for
+each third of the die's width, drives the branches, since one net from the
+pin to every branch spans the die. The net stays dont_touch from the scan
+swap on, so that timing-driven global placement does not buffer it first.
+Detailed placement repairs the tree's slews with the enable free and then
+fixes the whole tree, since setup repair removes buffers on a constant net,
+and after the clock tree each leaf returns to the middle of its loads. The
+tile's ECO repairs the slews of its own tree with the enable free.
 
 Check
 -----
@@ -268,24 +280,27 @@ global route spread the buses. Its global-route stage repairs hold only,
 since setup repaired on wires that detour round a crowded hub adds buffers
 where the hub is most crowded. Detailed routing runs for 40 minutes and then
 up to four further calls with other seeds, and keeps the call that left the
-fewest markers. The top does not route clean: run top-12 leaves 21,618
-tracks of overflow and 111 markers, most of them at the keep-out's
-north-east corner and in the bus channel east of it.
+fewest markers. The top does not route clean: run top-13 leaves 22,398
+tracks of overflow and 43 markers, nearly all along the hub's east edge and
+in the bus channel east of it.
 
 The top's ECO stage then swaps every cell on a path that misses setup at SS,
 or meets it by under 5 ps, for its SLVT twin, and swaps back those on paths
 that meet hold at FF by under 5 ps. The twins share footprint and pins, so
 no wire changes, which matters while the routing leaves markers. In run
-top-12 it swapped 1,749 cells and took setup in the flow's extraction from
--143.1 ps to -38.0 ps.
+top-13 it swapped 1,681 cells and took setup in the flow's extraction from
+-164.8 ps to -114.0 ps. It then draws the power grid again with each cut of
+a stack from M5 to M7 on its own pad, from the kit's VIA56 and VIA67 every
+0.088 um, so that the pads keep 32 nm of M6 between them with the patches
+that M6's least area adds, and with a V7 array of the kit's VIA78. Each new
+pad lies inside the column of the old ones, so no routed wire comes nearer.
 
 Open points
 -----------
 
 The top must still route clean and meet setup. The crossbar meets its
 cycle after the ECO, but ``sconvK_ready`` misses the enable check of the
-output registers' clock gates by up to 29.0 ps at SS (run top-12), since the
-gated tree puts the check about 100 ps ahead of the registers. The result
-wires that run without a repeater and detour through the hub break the slew
-limit at the crossbar's gates. The outline is frozen, so the die may not
-grow.
+output registers' clock gates by up to 34.3 ps at SS (run top-13), since the
+gated tree puts the check about 100 ps ahead of the registers, and the input
+wires at the east end of the north pins come down into the crowded corner of
+the hub. The outline is frozen, so the die may not grow.

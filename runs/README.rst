@@ -39,6 +39,7 @@ top-9    detailed routing         n/r           n/r    n/r    17,792      n/r   
 top-10   detailed routing      -100.9      -4,954.0  +9.21   17,792       79       7,690
 top-11   detailed routing      -100.7      -5,112.0  +9.21   17,792       40       7,690
 top-12   routed, ECO            -29.0        -277.8  +4.87   21,618      111       7,604
+top-13   routed, ECO           -101.7          -377  +4.96   22,398       43       8,240
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -86,6 +87,14 @@ after the hold repair, and its WNS and TNS come after the ECO stage, which
 read -143.1 ps and -5.90 ns before it in the flow's own extraction. The
 clean-clone CI run of the same commit routed the top to 254 markers.
 
+Run top-13 is the top with the grid's stacks drawn again by the ECO stage,
+result repeaters within 120 um and in the bus channel, and the scan enable
+tree kept from placement on (``top_grid_scan_repeaters.rst``), at commit
+be5e8c7 in the working checkout with the tile of run tile-9. Its DRC figure
+is sign-off's count of the router's signal markers; the router's own last
+check counted 32,273 with the pdn stage's stack patches. Its TNS is as the
+sign-off command rounds it.
+
 ``signoff.csv`` holds the figures of the tile's passing sign-off run, written
 by the sign-off command's ``--record``; the command's record check compares
 later runs with it.
@@ -107,3 +116,5 @@ Records:
 - ``own_checks.rst``: flat timing, crossbar, SLVT share and IR split on runs tile-7 and top-4.
 - ``top_eight_tiles.rst``: eight tiles, the frozen outline, the new arrangement and sixteen trials at global and detailed routing; runs tile-8 and top-6; the crossbar in slices in sixteen more trials.
 - ``make_signoff.rst``: run top-7, ``make signoff`` from a clean checkout.
+- ``top_eco_slvt.rst``: run top-12, the threshold ECO stage, the scan enable tree by load count, the scan ports' budget and fourteen trials at global route.
+- ``top_grid_scan_repeaters.rst``: run top-13, the grid's stacks, the repeaters' reach, the scan enable tree, and four trials on the port clock gates.

@@ -16,48 +16,45 @@ result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 The design is **not signed off**. RTL is frozen and the outline is fixed.
 The tile is routed and passes every check of the sign-off command (run
 tile-9, signed off again in run top-12 on its GDS streamed without time
-stamps). The top is routed with 111 router markers left, and its sign-off
-fails on routing, DRC, LVS, setup (-29.0 ps at SS on 20 ends) and slew, each
-listed in `signoff/pending`; its static drop meets its share and the crossbar
+stamps). The top is routed with 43 router markers left, and its sign-off
+fails on routing, LVS, setup (-101.7 ps at SS on 19 ends) and slew (60
+pins), each listed in `signoff/pending`; its DRC is clean in the windows
+that the command draws, its static drop meets its share and the crossbar
 meets its single cycle.
 
 Targets and results
 -------------------
 
-Figures come from run top-12: the flow on the working checkout at commit
-ee8071a (the tile of run tile-9 unchanged, the top rebuilt from synthesis
-through the ECO stage), then `make handoff`, the sign-off of the tile and of
-the top and the own checks (`runs/top_eco_slvt.rst`). `make ci` on a clean
-clone of ee8071a passed in 85 minutes; its detailed route of the top
-differs, since the router stops at a time limit (254 markers on a loaded
-machine), and its setup reads -29.1 ps. The commits
-after ee8071a change only documents, `signoff/pending`, tool notes and the
-fused unit's test script, which now calls its four-state run through
-`tools/` (run once by hand with 20,000 random vectors, passing). Bench figures come
-from the eleven bench runs.
+Figures come from run top-13: the flow on the working checkout at commit
+be5e8c7 (the tile of run tile-9 unchanged, the top rebuilt from the power
+grid through the ECO stage), then `make handoff`, the sign-off of the top and
+the own checks (`runs/top_grid_scan_repeaters.rst`); the tile's figures come
+from its sign-off in run top-12, on the same GDS. The commits
+after be5e8c7 change only documents, the layout picture and
+`signoff/pending`. Bench figures come from the eleven bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top -29.0 ps on 20 of 22,999 ends (`sconv0_ready` into port 0's output-register clock gates), TNS -0.28 ns; flat -17.5 ps | sign-off slack, `make flat-timing`, run top-12 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +4.87 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-12 |
-| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 34.7 ps | sign-off clocks |
-| port register skew | 30 ps | tile 7.3 ps; top 19.8 ps | sign-off clocks |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top -101.7 ps on 19 of 22,999 ends (`pa_data[371]` into the input stage; `sconvK_ready` into the output-register clock gates down to -34.3 ps), TNS -0.377 ns; flat -84.9 ps | sign-off slack, `make flat-timing`, run top-13 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +4.96 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-13 |
+| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 29.7 ps | sign-off clocks, run top-13 |
+| port register skew | 30 ps | tile 7.3 ps; top 18.2 ps | sign-off clocks, run top-13 |
 | sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 500.0 per 1,000 cycles with 8 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
-| crossbar in one cycle | tile register to port register | single-cycle paths, all four ports meet, worst +17.5 ps (tile 6 to port 2) | `make crossbar`, run top-12 |
-| SLVT share | at most 28% of cells | tile 16.3%, top 6.3%, block 14.8% (routed, after the ECO) | `make slvt`, run top-12 |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.05%, VSS 2.18% with the tiles' power | sign-off ir, `make ir-split`, run top-12 |
-| slew | at most 320 ps | tile within; top 606 pins over at SS, on the far result wires into the crossbar and 34 clock-gate scan enable pins | sign-off electrical |
-| routing | no marker | tile 0; top 111 router markers (115 in sign-off's count) | runs tile-9, top-12 |
-| DRC and LVS | clean | tile clean; top 5 failing rules in the sampled windows, M6.W.2 at every grid stack from M8 to M5 among them, 65 shorts | sign-off drc, lvs |
-| placed cells | about 333,000 | 8 x 35,091 + 50,537 = 331,265 after trees and repair | sign-off placement |
+| crossbar in one cycle | tile register to port register | single-cycle paths, all four ports meet, worst +33.8 ps (tile 7 to port 3) | `make crossbar`, run top-13 |
+| SLVT share | at most 28% of cells | tile 16.3%, top 5.8%, block 14.6% (routed, after the ECO) | `make slvt`, run top-13 |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.15%, VSS 2.23% with the tiles' power | sign-off ir, `make ir-split`, run top-13 |
+| slew | at most 320 ps | tile within; top 60 pins over at SS: 16 clock-gate scan enable pins on one leaf, 22 on far result wires, 15 on input wires and their buffers, 7 others | sign-off electrical, run top-13 |
+| routing | no marker | tile 0; top 43 router markers in sign-off's count | runs tile-9, top-13 |
+| DRC and LVS | clean | tile clean; top clean in the 172 of 858 windows that the deck drew, 39 shorts | sign-off drc, lvs, run top-13 |
+| placed cells | about 333,000 | 8 x 35,091 + 54,376 = 335,104 after trees and repair | sign-off placement, run top-13 |
 | utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas | floorplan reports |
 | keep-out clearance | at least 5 um | 15.6 um | floorplan check |
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
 | line and branch coverage | 90% | 98.9% lines, 97.6% branches (top); 97.9%, 95.3% (tile) | sign-off coverage |
 | mutants | 85% and 70% | 86.7% and 100% (top); 86.7% and 80% (tile) | sign-off mutants |
-| equivalence of layout and RTL | proved | both routed levels proved, and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, sign-off equiv |
+| equivalence of layout and RTL | proved | both routed levels proved (the top's of run top-13, 5,826 points), and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, sign-off equiv |
 
 What is closed and what is open
 -------------------------------
@@ -77,6 +74,9 @@ Closed:
   and top-12).
 - The top's static drop, within its 2.25% share with the tiles' power
   counted, with the M8 straps across the tile rows' middles.
+- The top's DRC in the windows that the sign-off command draws: the grid's
+  stacks from M8 to M5 have one M6 pad for each cut, of the kit's fixed vias,
+  where one pad for the stack broke M6's greatest width (run top-13).
 - The crossbar's single cycle: every tile result to port register path meets
   setup at SS after the top's ECO stage, which swaps the cells of failing
   paths for their SLVT twins on the routed database without touching a wire.
@@ -93,24 +93,29 @@ Closed:
 
 Open:
 
-- The top does not route clean: 111 markers remain, most of them at the
-  keep-out's north-east corner and in the bus channel east of it. Run top-11,
-  whose placement differed, left 40. The route ends at the router's
-  40-minute limit, so the count depends on the machine's speed (254 in the
-  clean-clone CI run of the same commit).
-- The top misses setup at SS by 29.0 ps on 20 ends: `sconvK_ready` into the
-  enable check of the output registers' clock gates, which the gated tree
-  puts about 100 ps ahead of the registers' mean arrival, the reference of
-  the input delay, and two input-stage bits. A load-enable mux in front of the
-  output registers took those paths off the gates in a trial, but routed
-  worse, and the RTL was left as frozen (`runs/top_eco_slvt.rst`).
-- 606 pins exceed the slew limit: the result wires that run unbuffered and
-  detour through the crowded hub, and 34 clock-gate scan enable pins. Global
-  placement already buffers the `scan_en` net before stitching, so the tree
-  built there stands over those buffers, which later repair regroups.
-- DRC rule M6.W.2 at every via stack from the M8 straps to M5: the stacks'
-  M6 pads take the straps' 2 um width. Narrower straps clear it but raised
-  the static drop over the top's share in a trial.
+- The top does not route clean: 43 markers remain, nearly all along the
+  hub's east edge and in the bus channel east of it, where the east bank
+  holds 2,063 result repeaters and the input wires come down. The pdn stage
+  draws single-cut stacks whose M6 patches the router's last check counts
+  (32,228), so its further calls looked no better and the stage ended after
+  three calls; the ECO stage draws the grid again with the kit's vias. The
+  route ends at the router's 40-minute limit, so the count depends on the
+  machine's speed.
+- The top misses setup at SS by 101.7 ps on 19 ends: `pa_data[371]`, whose
+  pin wire comes down over the north tiles into the crowded north-east
+  corner of the hub, and `sconvK_ready` into the enable check of the output
+  registers' clock gates (down to -34.3 ps), which the gated tree puts about
+  100 ps ahead of the registers' mean arrival, the reference of the input
+  delay. Gate copies at the leaves of the gated tree met that check in a
+  trial but could not be proved equal to the RTL, and the gate below its
+  root buffer made the output registers 20 ps late
+  (`runs/top_grid_scan_repeaters.rst`).
+- 60 pins exceed the slew limit: 16 scan enable pins of port clock gates on
+  one scan enable leaf, whose loads the clock tree stage moved 100 um apart,
+  and the far result wires and input wires.
+- LVS finds 39 shorts, those of the router's markers.
+- The sign-off command's DRC draws 172 of the top's 858 windows; no run has
+  checked the whole die.
 - Hold inside the tile is +1.4 ps, and flat hold +2.1 ps, little margin for
   the top's clock.
 - Four mutants survive at the top and their equivalence is argued, not proved
