@@ -121,3 +121,22 @@ less loaded, and its ECO stage left the same setup figure at sign-off.
    OPEN  slack        35 of 36 items passed, 220 s                       (tsu_top, -29.1 ps at SS)
    OPEN  routing      4 of 31 items passed, 440 s                        (tsu_top)
    SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...
+
+Grid stacks, reach and scan enable tree
+---------------------------------------
+
+``bash .ci/run`` ran with an empty ``HOME`` on a fresh clone of commit
+be5e8c7 (run top-13) and returned 0 after 83 minutes 23 seconds, while the
+working checkout's sign-off and own checks ran beside it. The clone rebuilt
+the tile's and the top's routed DEF byte for byte against run top-13, with
+the same router counts (32,420, 32,273 and 32,273, of which 187, 43 and 43
+are signal faults) and the same setup figure at sign-off.
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 5 s
+   equivalence top final: proved (status 0), 5826 points, 5 s
+   PASS  slack        30 of 30 items passed, 83 s                        (tsu_tile)
+   OPEN  slack        35 of 36 items passed, 227 s                       (tsu_top, -101.7 ps at SS)
+   OPEN  routing      4 of 9 items passed, 473 s                         (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...

@@ -142,8 +142,9 @@ top-12), -233.5 ps and -16.04 ns at its own estimate, and hold +4.9 ps.
 
 The router's calls counted 32,420, 32,273 and 32,273 markers. Of the last,
 32,228 are M6 spacing faults between the pdn stage's stack patches, 2 are M8
-spacing faults on the grid, and 43 are the signal wires' own. No call looked better than the one before, so the
-stage ended after three calls instead of five. The ECO stage then swapped
+spacing faults on the grid, and 43 are the signal wires' own. The signal
+faults fell from 187 to 43 and stayed there in the third call, so the stage
+ended after three calls. The ECO stage then swapped
 1,681 cells to SLVT (setup in the flow's extraction -164.8 ps to -114.0 ps)
 and drew the grid again.
 
@@ -194,17 +195,32 @@ split tile 0.288%, top 2.225% (pass). The flat check's line "router markers
 left in the top: 32273" reads the router's report, which counts the pdn
 stage's patches.
 
+Stacks in the pdn stage, a scratch run
+--------------------------------------
+
+A scratch run drew the ECO stage's stacks (the kit's VIA56 and VIA67 every
+0.088 um) already in the pdn stage, and moved every scan enable load that
+the tree stage had left more than 20 um from its leaf to the nearest leaf
+(141 loads) before each leaf returned to the middle of its loads. At global
+route no scan enable pin broke the slew limit (76 misses in all), with
+25,620 tracks of overflow and -150.9 ps. Its router's first call stopped
+after five rounds, the count of signal faults falling too slowly (2,874 to
+2,853), and its last check counted 28,229 M6 spacing faults on the grid: the
+router holds M6 to a wider space than the 34 nm between the patches. The
+run was stopped, and neither change went into the flow.
+
 What comes next
 ---------------
 
-- The pdn stage should draw the ECO stage's stacks (the kit's VIA56 and
-  VIA67 every 0.088 um), so that the router's count holds signal faults only
-  and its further calls can run.
+- The router's count holds faults between the grid's own stack patches,
+  since its M6 rule asks 72 nm beside shapes 33 nm wide or more; patches that
+  far apart leave 15 cuts a stack, too few for the drop. The stage's count of
+  markers should leave out faults between supply shapes alone.
 - A scan enable load whose leaf the clock tree stage has moved away should
-  join the leaf nearest to it, before each leaf returns to the middle of its
-  loads.
+  join the leaf nearest to it (tried above at global route only).
 - The east bank now holds 2,063 repeaters, and the router's faults gather
   there; a wider east bank, or a first repeater in the bus channel for the
   south-east tiles too, would spread them.
-- The input pins at the east end of their span need their first buffer
-  nearer the pin.
+- The input wires at the east end of the north pins come down into that
+  corner; their first buffers stand in the channel below the pins, and the
+  wire detours there.

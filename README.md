@@ -29,7 +29,9 @@ Figures come from run top-13: the flow on the working checkout at commit
 be5e8c7 (the tile of run tile-9 unchanged, the top rebuilt from the power
 grid through the ECO stage), then `make handoff`, the sign-off of the top and
 the own checks (`runs/top_grid_scan_repeaters.rst`); the tile's figures come
-from its sign-off in run top-12, on the same GDS. The commits
+from its sign-off in run top-12, on the same GDS. `make ci` on a clean
+clone of be5e8c7 passed in 83 minutes and rebuilt both routed DEFs byte for
+byte (`runs/clean_checkout_ci.rst`). The commits
 after be5e8c7 change only documents, the layout picture and
 `signoff/pending`. Bench figures come from the eleven bench runs.
 
@@ -95,12 +97,11 @@ Open:
 
 - The top does not route clean: 43 markers remain, nearly all along the
   hub's east edge and in the bus channel east of it, where the east bank
-  holds 2,063 result repeaters and the input wires come down. The pdn stage
-  draws single-cut stacks whose M6 patches the router's last check counts
-  (32,228), so its further calls looked no better and the stage ended after
-  three calls; the ECO stage draws the grid again with the kit's vias. The
-  route ends at the router's 40-minute limit, so the count depends on the
-  machine's speed.
+  holds 2,063 result repeaters and the input wires come down. The router's
+  calls left 187, 43 and 43 signal markers; its own count also holds the
+  M6 patches of the pdn stage's single-cut stacks (32,228), which the ECO
+  stage draws again with the kit's vias. The first call ends at the router's
+  40-minute limit; a clean clone on a loaded machine routed the same.
 - The top misses setup at SS by 101.7 ps on 19 ends: `pa_data[371]`, whose
   pin wire comes down over the north tiles into the crowded north-east
   corner of the hub, and `sconvK_ready` into the enable check of the output
@@ -116,6 +117,10 @@ Open:
 - LVS finds 39 shorts, those of the router's markers.
 - The sign-off command's DRC draws 172 of the top's 858 windows; no run has
   checked the whole die.
+- `make signoff` has not run as one command on run top-13's layout: its
+  parts ran one by one (hand-off, the top's sign-off, scan shift, four-state,
+  equivalence and the own checks, all listed above); the tile's sign-off was
+  not run again, since its GDS is unchanged byte for byte.
 - Hold inside the tile is +1.4 ps, and flat hold +2.1 ps, little margin for
   the top's clock.
 - Four mutants survive at the top and their equivalence is argued, not proved
