@@ -31,6 +31,43 @@ repair_timing -setup
 repair_timing -hold -hold_margin 10
 detailed_placement
 
+# a scan enable load that the tree stage moved more than 20 um from its leaf goes to the nearest leaf: the tree
+# stage moves clock gates, and in run top-13 one leaf's 16 gates spread over 100 um (581 ps of slew)
+set leaves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_en_leaf_* [$inst getName]]} {
+    lappend leaves [list $inst {*}[$inst getLocation]]
+  }
+}
+set regrouped 0
+foreach entry $leaves {
+  lassign $entry leaf leaf_x leaf_y
+  set net [[$leaf findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= 20000} continue
+    set nearest ""
+    foreach other $leaves {
+      lassign $other other_leaf other_x other_y
+      set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+        set nearest [list $other_leaf $distance]
+      }
+    }
+    set target [[[lindex $nearest 0] findITerm Y] getNet]
+    if {$target eq $net} continue
+    $net setDoNotTouch 0
+    $target setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $target
+    $net setDoNotTouch 1
+    $target setDoNotTouch 1
+    incr regrouped
+  }
+}
+puts "cts: $regrouped scan enable loads moved to a nearer leaf"
+
 # each scan enable leaf goes back to the middle of its loads, which repair and legalization have moved since the
 # stitch
 foreach inst [[ord::get_db_block] getInsts] {
@@ -43,6 +80,17 @@ foreach inst [[ord::get_db_block] getInsts] {
       lappend xs $x
       lappend ys $y
     }
+  }
+  if {![llength $xs]} {
+    set net [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $input setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $input setDoNotTouch 1
+    continue
   }
   $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $inst setPlacementStatus PLACED
