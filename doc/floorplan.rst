@@ -202,9 +202,9 @@ top-7 the nearest VDD strap's edge lay 1.96 um from the middle, and VDD
 dropped 3.30% at tile 6. Each pair of M8 straps is therefore placed across
 both rows' middles, the VDD strap's lower edge 0.3 um above the middle and
 the VSS strap's upper edge 0.7 um below it, since the VDD bumps lie further
-from the tiles' middles (trials in ``runs/top_drivers_grid.rst``). Run
-top-13 drops 2.15% on VDD and 2.23% on VSS with the tiles' power, with 22
-cuts in each stack (``runs/top_grid_scan_repeaters.rst``).
+from the tiles' middles (trials in ``runs/top_drivers_grid.rst``). Runs
+top-13 and top-14 drop 2.15% on VDD and 2.23% on VSS with the tiles' power,
+with 22 cuts in each stack (``runs/top_grid_scan_repeaters.rst``).
 
 Scan
 ----
@@ -229,8 +229,10 @@ each third of the die's width, drives the branches, since one net from the
 pin to every branch spans the die. The net stays dont_touch from the scan
 swap on, so that timing-driven global placement does not buffer it first.
 Detailed placement repairs the tree's slews with the enable free and then
-fixes the whole tree, since setup repair removes buffers on a constant net,
-and after the clock tree each leaf returns to the middle of its loads. The
+fixes the whole tree, since setup repair removes buffers on a constant net.
+The clock-tree stage moves clock gates, so after it each load that lies more
+than 20 um from its leaf joins the nearest leaf (141 in run top-14), and
+each leaf returns to the middle of its loads. The
 tile's ECO repairs the slews of its own tree with the enable free.
 
 Check
@@ -280,16 +282,16 @@ global route spread the buses. Its global-route stage repairs hold only,
 since setup repaired on wires that detour round a crowded hub adds buffers
 where the hub is most crowded. Detailed routing runs for 40 minutes and then
 up to four further calls with other seeds, and keeps the call that left the
-fewest markers. The top does not route clean: run top-13 leaves 22,398
-tracks of overflow and 43 markers, nearly all along the hub's east edge and
-in the bus channel east of it.
+fewest markers. The top does not route clean: run top-14 leaves 21,255
+tracks of overflow and 35 markers, most of them along the hub's east edge
+and where the input wires come down over the north tiles.
 
 The top's ECO stage then swaps every cell on a path that misses setup at SS,
 or meets it by under 5 ps, for its SLVT twin, and swaps back those on paths
 that meet hold at FF by under 5 ps. The twins share footprint and pins, so
 no wire changes, which matters while the routing leaves markers. In run
-top-13 it swapped 1,681 cells and took setup in the flow's extraction from
--164.8 ps to -114.0 ps. It then draws the power grid again with each cut of
+top-14 it swapped 1,781 cells and took setup in the flow's extraction to
+-43.5 ps. It then draws the power grid again with each cut of
 a stack from M5 to M7 on its own pad, from the kit's VIA56 and VIA67 every
 0.088 um, so that the pads keep 32 nm of M6 between them with the patches
 that M6's least area adds, and with a V7 array of the kit's VIA78. Each new
@@ -300,7 +302,5 @@ Open points
 
 The top must still route clean and meet setup. The crossbar meets its
 cycle after the ECO, but ``sconvK_ready`` misses the enable check of the
-output registers' clock gates by up to 34.3 ps at SS (run top-13), since the
-gated tree puts the check about 100 ps ahead of the registers, and the input
-wires at the east end of the north pins come down into the crowded corner of
-the hub. The outline is frozen, so the die may not grow.
+output registers' clock gates by up to 35.9 ps at SS (run top-14), since the
+gated tree puts the check about 100 ps ahead of the registers. The outline is frozen, so the die may not grow.

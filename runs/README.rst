@@ -40,6 +40,7 @@ top-10   detailed routing      -100.9      -4,954.0  +9.21   17,792       79    
 top-11   detailed routing      -100.7      -5,112.0  +9.21   17,792       40       7,690
 top-12   routed, ECO            -29.0        -277.8  +4.87   21,618      111       7,604
 top-13   routed, ECO           -101.7          -377  +4.96   22,398       43       8,240
+top-14   routed, ECO            -35.9          -260  +4.69   21,255       35       8,242
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -95,6 +96,10 @@ is sign-off's count of the router's signal markers; the router's own last
 check counted 32,273 with the pdn stage's stack patches. Its TNS is as the
 sign-off command rounds it.
 
+Run top-14 adds the regrouping of scan enable loads after the clock tree to
+run top-13's flow, at commit 62b376a in the working checkout; its global
+route and everything after it differ from run top-13's.
+
 ``signoff.csv`` holds the figures of the tile's passing sign-off run, written
 by the sign-off command's ``--record``; the command's record check compares
 later runs with it.
@@ -117,4 +122,4 @@ Records:
 - ``top_eight_tiles.rst``: eight tiles, the frozen outline, the new arrangement and sixteen trials at global and detailed routing; runs tile-8 and top-6; the crossbar in slices in sixteen more trials.
 - ``make_signoff.rst``: run top-7, ``make signoff`` from a clean checkout.
 - ``top_eco_slvt.rst``: run top-12, the threshold ECO stage, the scan enable tree by load count, the scan ports' budget and fourteen trials at global route.
-- ``top_grid_scan_repeaters.rst``: run top-13, the grid's stacks, the repeaters' reach, the scan enable tree, and four trials on the port clock gates.
+- ``top_grid_scan_repeaters.rst``: runs top-13 and top-14, the grid's stacks, the repeaters' reach, the scan enable tree, and four trials on the port clock gates.

@@ -140,3 +140,23 @@ are signal faults) and the same setup figure at sign-off.
    OPEN  slack        35 of 36 items passed, 227 s                       (tsu_top, -101.7 ps at SS)
    OPEN  routing      4 of 9 items passed, 473 s                         (tsu_top)
    SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...
+
+Scan enable loads regrouped after the tree
+------------------------------------------
+
+``bash .ci/run`` ran with an empty ``HOME`` on a fresh clone of commit
+62b376a (run top-14) and returned 0 after 91 minutes 19 seconds, while the
+working checkout routed run top-14 beside it on the same machine. The clone
+rebuilt the tile's routed DEF byte for byte. The top's first router call
+ends at its 40-minute limit, and with two routes sharing the cores the
+clone's calls left 210, 40 and 40 signal markers against run top-14's 864,
+39, 35 and 35; its sign-off reads 39 shorts and
+-37.0 ps.
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 7 s
+   equivalence top final: proved (status 0), 5826 points, 6 s
+   OPEN  slack        35 of 36 items passed, 281 s                       (tsu_top, -37.0 ps at SS)
+   OPEN  routing      4 of 9 items passed, 515 s                         (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...

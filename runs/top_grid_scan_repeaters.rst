@@ -195,6 +195,45 @@ split tile 0.288%, top 2.225% (pass). The flat check's line "router markers
 left in the top: 32273" reads the router's report, which counts the pdn
 stage's patches.
 
+Run top-14
+----------
+
+Run top-14 adds one change to run top-13's flow: after the clock tree each
+scan enable load that lies more than 20 um from its leaf joins the nearest
+leaf (141 loads), and a leaf left without loads is taken out, before each
+leaf returns to the middle of its loads (commit 62b376a). Everything from the
+clock tree on differs from run top-13: global route read 21,255 tracks of
+overflow and -196.3 ps, the router's calls left 864, 39, 35 and 35 signal
+markers, and the ECO stage swapped 1,781 cells (setup -43.5 ps in the flow's
+extraction, against -114.0 ps in run top-13).
+
+======================================  ====================  ====================
+Figure                                  run top-13            run top-14
+======================================  ====================  ====================
+verdict (drc row removed for top-14)    FAIL, 24 pass         OPEN, 25 pass
+setup at SS                             -101.7 ps, 19 ends    -35.9 ps, 19 ends
+setup TNS at SS                         -0.377 ns             -0.26 ns
+setup at TT                             +28.0 ps              +55.9 ps
+hold at FF                              +4.96 ps              +4.69 ps
+slew pins over 320 ps at SS             60                    48
+router markers (sign-off's count)       43                    35
+LVS shorts                              39                    33
+DRC (172 windows)                       clean                 clean
+static drop VDD / VSS                   2.15% / 2.23%         2.15% / 2.23%
+clock-pin slew at TT, port skew         29.7 ps, 18.2 ps      29.4 ps, 17.9 ps
+power                                   140.26 mW             140.24 mW
+top's placed cells                      54,376                54,426
+crossbar, worst port                    +33.8 ps              +28.9 ps
+flat setup at SS, flat hold at FF       -84.9 ps, +2.1 ps     -22.5 ps, +2.1 ps
+======================================  ====================  ====================
+
+No scan enable pin of a clock gate breaks the slew limit now; the 48 misses
+are 25 on the far result wires and their repeaters, 19 on input wires and
+their first buffers, 2 scan enable branch inputs and 2 other pins. The worst
+end is again ``sconv3_ready`` into an output-register clock gate, and
+``pa_data`` meets. The sign-off took 23 minutes with ten cores
+(``signoff run signoff/tsu_top.toml -j 10``).
+
 Stacks in the pdn stage, a scratch run
 --------------------------------------
 
@@ -207,7 +246,8 @@ route no scan enable pin broke the slew limit (76 misses in all), with
 after five rounds, the count of signal faults falling too slowly (2,874 to
 2,853), and its last check counted 28,229 M6 spacing faults on the grid: the
 router holds M6 to a wider space than the 34 nm between the patches. The
-run was stopped, and neither change went into the flow.
+run was stopped; the stacks stay in the ECO stage, and the regrouping went
+into run top-14 on its own.
 
 What comes next
 ---------------
@@ -216,8 +256,6 @@ What comes next
   since its M6 rule asks 72 nm beside shapes 33 nm wide or more; patches that
   far apart leave 15 cuts a stack, too few for the drop. The stage's count of
   markers should leave out faults between supply shapes alone.
-- A scan enable load whose leaf the clock tree stage has moved away should
-  join the leaf nearest to it (tried above at global route only).
 - The east bank now holds 2,063 repeaters, and the router's faults gather
   there; a wider east bank, or a first repeater in the bus channel for the
   south-east tiles too, would spread them.

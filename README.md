@@ -16,8 +16,8 @@ result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 The design is **not signed off**. RTL is frozen and the outline is fixed.
 The tile is routed and passes every check of the sign-off command (run
 tile-9, signed off again in run top-12 on its GDS streamed without time
-stamps). The top is routed with 43 router markers left, and its sign-off
-fails on routing, LVS, setup (-101.7 ps at SS on 19 ends) and slew (60
+stamps). The top is routed with 35 router markers left, and its sign-off
+is open on routing, LVS, setup (-35.9 ps at SS on 19 ends) and slew (48
 pins), each listed in `signoff/pending`; its DRC is clean in the windows
 that the command draws, its static drop meets its share and the crossbar
 meets its single cycle.
@@ -25,38 +25,38 @@ meets its single cycle.
 Targets and results
 -------------------
 
-Figures come from run top-13: the flow on the working checkout at commit
-be5e8c7 (the tile of run tile-9 unchanged, the top rebuilt from the power
-grid through the ECO stage), then `make handoff`, the sign-off of the top and
+Figures come from run top-14: the flow on the working checkout at commit
+62b376a (the tile of run tile-9 unchanged, the top rebuilt from the clock
+tree through the ECO stage), then `make handoff`, the sign-off of the top and
 the own checks (`runs/top_grid_scan_repeaters.rst`); the tile's figures come
-from its sign-off in run top-12, on the same GDS. `make ci` on a clean
-clone of be5e8c7 passed in 83 minutes and rebuilt both routed DEFs byte for
-byte (`runs/clean_checkout_ci.rst`). The commits
-after be5e8c7 change only documents, the layout picture and
+from its sign-off in run top-12, on the same GDS. `make ci` on a clean clone
+of 62b376a passed in 91 minutes; its top routed differently beside run
+top-14 and reads -37.0 ps (`runs/clean_checkout_ci.rst`). The commits
+after 62b376a change only documents, the layout picture and
 `signoff/pending`. Bench figures come from the eleven bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top -101.7 ps on 19 of 22,999 ends (`pa_data[371]` into the input stage; `sconvK_ready` into the output-register clock gates down to -34.3 ps), TNS -0.377 ns; flat -84.9 ps | sign-off slack, `make flat-timing`, run top-13 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +4.96 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-13 |
-| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 29.7 ps | sign-off clocks, run top-13 |
-| port register skew | 30 ps | tile 7.3 ps; top 18.2 ps | sign-off clocks, run top-13 |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top -35.9 ps on 19 of 22,999 ends (`sconv3_ready` into port 3's output-register clock gates), TNS -0.26 ns; flat -22.5 ps | sign-off slack, `make flat-timing`, run top-14 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +4.69 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-14 |
+| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 29.4 ps | sign-off clocks, run top-14 |
+| port register skew | 30 ps | tile 7.3 ps; top 17.9 ps | sign-off clocks, run top-14 |
 | sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 500.0 per 1,000 cycles with 8 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
-| crossbar in one cycle | tile register to port register | single-cycle paths, all four ports meet, worst +33.8 ps (tile 7 to port 3) | `make crossbar`, run top-13 |
-| SLVT share | at most 28% of cells | tile 16.3%, top 5.8%, block 14.6% (routed, after the ECO) | `make slvt`, run top-13 |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.15%, VSS 2.23% with the tiles' power | sign-off ir, `make ir-split`, run top-13 |
-| slew | at most 320 ps | tile within; top 60 pins over at SS: 16 clock-gate scan enable pins on one leaf, 22 on far result wires, 15 on input wires and their buffers, 7 others | sign-off electrical, run top-13 |
-| routing | no marker | tile 0; top 43 router markers in sign-off's count | runs tile-9, top-13 |
-| DRC and LVS | clean | tile clean; top clean in the 172 of 858 windows that the deck drew, 39 shorts | sign-off drc, lvs, run top-13 |
-| placed cells | about 333,000 | 8 x 35,091 + 54,376 = 335,104 after trees and repair | sign-off placement, run top-13 |
+| crossbar in one cycle | tile register to port register | single-cycle paths, all four ports meet, worst +28.9 ps (tile 7 to port 0) | `make crossbar`, run top-14 |
+| SLVT share | at most 28% of cells | tile 16.3%, top 6.0%, block 14.6% (routed, after the ECO) | `make slvt`, run top-14 |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.15%, VSS 2.23% with the tiles' power | sign-off ir, `make ir-split`, run top-14 |
+| slew | at most 320 ps | tile within; top 48 pins over at SS: 25 on far result wires, 19 on input wires and their buffers, 4 others | sign-off electrical, run top-14 |
+| routing | no marker | tile 0; top 35 router markers in sign-off's count | runs tile-9, top-14 |
+| DRC and LVS | clean | tile clean; top clean in the 172 of 858 windows that the deck drew, 33 shorts | sign-off drc, lvs, run top-14 |
+| placed cells | about 333,000 | 8 x 35,091 + 54,426 = 335,154 after trees and repair | sign-off placement, run top-14 |
 | utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas | floorplan reports |
 | keep-out clearance | at least 5 um | 15.6 um | floorplan check |
 | fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
 | line and branch coverage | 90% | 98.9% lines, 97.6% branches (top); 97.9%, 95.3% (tile) | sign-off coverage |
 | mutants | 85% and 70% | 86.7% and 100% (top); 86.7% and 80% (tile) | sign-off mutants |
-| equivalence of layout and RTL | proved | both routed levels proved (the top's of run top-13, 5,826 points), and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, sign-off equiv |
+| equivalence of layout and RTL | proved | both routed levels proved (the top's of run top-14, 5,826 points), and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, sign-off equiv |
 
 What is closed and what is open
 -------------------------------
@@ -78,7 +78,8 @@ Closed:
   counted, with the M8 straps across the tile rows' middles.
 - The top's DRC in the windows that the sign-off command draws: the grid's
   stacks from M8 to M5 have one M6 pad for each cut, of the kit's fixed vias,
-  where one pad for the stack broke M6's greatest width (run top-13).
+  where one pad for the stack broke M6's greatest width (runs top-13 and
+  top-14).
 - The crossbar's single cycle: every tile result to port register path meets
   setup at SS after the top's ECO stage, which swaps the cells of failing
   paths for their SLVT twins on the routed database without touching a wire.
@@ -95,29 +96,27 @@ Closed:
 
 Open:
 
-- The top does not route clean: 43 markers remain, nearly all along the
-  hub's east edge and in the bus channel east of it, where the east bank
-  holds 2,063 result repeaters and the input wires come down. The router's
-  calls left 187, 43 and 43 signal markers; its own count also holds the
-  M6 patches of the pdn stage's single-cut stacks (32,228), which the ECO
+- The top does not route clean: 35 markers remain, most of them along the
+  hub's east edge, where the east bank holds 2,063 result repeaters, and
+  where the input wires come down over the north tiles. The router's calls
+  left 864, 39, 35 and 35 signal markers; its own count also holds the M6
+  patches of the pdn stage's single-cut stacks (32,228), which the ECO
   stage draws again with the kit's vias. The first call ends at the router's
-  40-minute limit; a clean clone on a loaded machine routed the same.
-- The top misses setup at SS by 101.7 ps on 19 ends: `pa_data[371]`, whose
-  pin wire comes down over the north tiles into the crowded north-east
-  corner of the hub, and `sconvK_ready` into the enable check of the output
-  registers' clock gates (down to -34.3 ps), which the gated tree puts about
-  100 ps ahead of the registers' mean arrival, the reference of the input
-  delay. Gate copies at the leaves of the gated tree met that check in a
-  trial but could not be proved equal to the RTL, and the gate below its
-  root buffer made the output registers 20 ps late
+  40-minute limit, so a loaded machine routes differently (a clean clone
+  beside run top-14 left other markers).
+- The top misses setup at SS by 35.9 ps on 19 ends: `sconvK_ready` into the
+  enable check of the output registers' clock gates, which the gated tree
+  puts about 100 ps ahead of the registers' mean arrival, the reference of
+  the input delay. Gate copies at the leaves of the gated tree met that
+  check in a trial but could not be proved equal to the RTL, and the gate
+  below its root buffer made the output registers 20 ps late
   (`runs/top_grid_scan_repeaters.rst`).
-- 60 pins exceed the slew limit: 16 scan enable pins of port clock gates on
-  one scan enable leaf, whose loads the clock tree stage moved 100 um apart,
-  and the far result wires and input wires.
-- LVS finds 39 shorts, those of the router's markers.
+- 48 pins exceed the slew limit at SS: far result wires into the crossbar
+  and their repeaters, and input wires with their first buffers.
+- LVS finds 33 shorts, those of the router's markers.
 - The sign-off command's DRC draws 172 of the top's 858 windows; no run has
   checked the whole die.
-- `make signoff` has not run as one command on run top-13's layout: its
+- `make signoff` has not run as one command on run top-14's layout: its
   parts ran one by one (hand-off, the top's sign-off, scan shift, four-state,
   equivalence and the own checks, all listed above); the tile's sign-off was
   not run again, since its GDS is unchanged byte for byte.
