@@ -186,8 +186,8 @@ $(eval $(call clocked_stage,top,eco,fill.odb))
 route-top: build/top/final.odb
 
 # top: the routed database, its DEF and its GDS with the tile's layout in each tile
-# the top's ECO only swaps cells for their SLVT twins, which keeps every routed wire, since the routing still
-# leaves markers and a routing ECO would add to them
+# the top's ECO routes again only the nets of the port enable logic that it moves, and swaps cells for their
+# SLVT twins, which keeps every other routed wire
 build/top/final.odb: build/top/eco.odb
 	@cp build/top/eco.def build/top/final.def
 	@cp build/top/eco.odb $@

@@ -1,5 +1,170 @@
 source flow/top/open_clocked.tcl
 
+# each port's output-register clock gates take their enable from the logic that sconvK_ready drives, and they open
+# about 80 ps ahead of the registers, so that path was the top's worst (run top-14: -35.9 ps, the enable gates 54
+# um north of the pin and their buffers strung out along the slices); the enable gates move to the middle of the
+# clock gates, whose span is about 104 um, the buffers between them go, and the last gate, sized up, drives all
+# seven; only the nets of these cells are routed again
+proc sequential {inst} {
+  regexp {^(SDF|DFF|ICG|DHL|DLL)} [[$inst getMaster] getName]
+}
+proc combinational_cone {front forward} {
+  set found {}
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$forward} {
+        set gates [lmap load [$net getITerms] {if {[$load isInputSignal]} {$load getInst} else continue}]
+      } else {
+        set driver [$net getFirstOutput]
+        set gates [expr {$driver eq "NULL" ? {} : [list [$driver getInst]]}]
+      }
+      foreach gate $gates {
+        if {[dict exists $found $gate] || [[$gate getMaster] isBlock] || [sequential $gate]} continue
+        dict set found $gate 1
+        foreach iterm [$gate getITerms] {
+          if {[$iterm getNet] ne "NULL" && ($forward ? [$iterm isOutputSignal] : [$iterm isInputSignal])} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+remove_fillers
+global_route -start_incremental
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set movers {}
+set enable_report {}
+for {set port 0} {$port < 4} {incr port} {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_port\\\[$port\\\]\\.u_port_stage\\.u_output\\..*u_icg" [string map {\\ {}} [$inst getName]]]} {
+      lappend gates $inst
+    }
+  }
+  set ready [$block findBTerm sconv${port}_ready]
+  set ahead [combinational_cone [lmap gate $gates {[$gate findITerm ENA] getNet}] 0]
+  set behind [combinational_cone [list [$ready getNet]] 1]
+  set xs [lmap gate $gates {lindex [$gate getLocation] 0}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {[tcl::mathop::+ {*}[lmap gate $gates {lindex [$gate getLocation] 1}]] / [llength $gates]}]
+
+  # the logic gates between pin and clock gates move; the last of them reaches every enable through buffers alone
+  set last ""
+  foreach gate [dict keys $ahead] {
+    if {![dict exists $behind $gate] || [string match BUF* [[$gate getMaster] getName]]} continue
+    dict set movers $gate [list $x $y]
+    set tree {}
+    set front [list [[$gate findITerm Y] getNet]]
+    set reached 0
+    set clean 1
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal]} continue
+          set inst [$load getInst]
+          if {[lsearch -exact $gates $inst] >= 0} {
+            incr reached
+          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend tree $inst
+            lappend next [[$inst findITerm Y] getNet]
+          } else {
+            set clean 0
+          }
+        }
+      }
+      set front $next
+    }
+    if {$clean && $reached == [llength $gates]} {
+      set last [list $gate $tree]
+    }
+  }
+  if {$last eq ""} {
+    error "eco: no gate drives port $port's output clock gates through buffers alone"
+  }
+  lassign $last gate tree
+
+  # the enable buffers go
+  set net [[$gate findITerm Y] getNet]
+  foreach buffer $tree {
+    set out [[$buffer findITerm Y] getNet]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    if {![llength [$out getITerms]]} {
+      odb::dbNet_destroy $out
+    }
+  }
+
+  # every clock gate on the last gate's net, an inverter up to INVx8
+  foreach icg $gates {
+    set enable [$icg findITerm ENA]
+    if {[$enable getNet] ne "NULL"} {
+      $enable disconnect
+    }
+    $enable connect $net
+  }
+  if {[string match INV* [[$gate getMaster] getName]]} {
+    $gate swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+  }
+
+  # the pin's buffer now drives the wire to the enable gates as well, so it goes up to BUFx12f
+  foreach load [[$ready getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [dict exists $ahead $inst]} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+      dict set movers $inst [$inst getLocation]
+    }
+  }
+  lappend enable_report [format "port %d: %s drives the %d clock gates from %.1f %.1f um, %d buffers removed" \
+    $port [$gate getName] [llength $gates] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $tree]]
+}
+global_connect
+
+# the moved and new cells are legalized while every other cell stays, and only their nets are routed again
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $movers $inst] || [[$inst getMaster] isBlock]} continue
+  set status [$inst getPlacementStatus]
+  if {$status in {PLACED FIRM}} {
+    dict set held $inst $status
+    $inst setPlacementStatus LOCKED
+  }
+}
+set touched {}
+dict for {inst spot} $movers {
+  $inst setLocation {*}$spot
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      dict set touched [$iterm getNet] 1
+    }
+  }
+}
+detailed_placement
+dict for {inst status} $held {
+  $inst setPlacementStatus $status
+}
+foreach net [dict keys $touched] {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : {}}]
+detailed_route -output_drc $::env(REPORTS)/eco_route_drc.rpt -verbose 1 {*}$route_options
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
 # timing from the routed wires, as the sign-off extraction sees them; the routing still holds shorts, which the
 # views' extraction options let it pass
 set extract_options [expr {[info exists ::env(VIEW_EXTRACT_OPTIONS)] ? $::env(VIEW_EXTRACT_OPTIONS) : {}}]
@@ -7,15 +172,18 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$e
 write_spef $::env(REPORTS)/eco_before.spef
 read_spef $::env(REPORTS)/eco_before.spef
 set report [open $::env(REPORTS)/eco_slack.txt w]
+puts $report [join $enable_report \n]
 puts $report [format "before: setup %.1f ps, tns %.1f ps, hold %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
-# every cell on a path that misses setup at the slow corner, or meets it by under 5 ps, takes its SLVT twin; the
-# twins share footprint and pins, so the routed wires stay as they are and no net is routed again
+# every cell on a path that misses setup at the slow corner, or meets it by under 25 ps, takes its SLVT twin; the
+# twins share footprint and pins, so the routed wires stay as they are and no net is routed again; the margin
+# covers the difference from sign-off's extraction, which read a path that met by over 5 ps here at -16.7 ps
+# (run top-14)
 set db [ord::get_db]
 set swapped {}
 for {set round 1} {$round <= 4} {incr round} {
   set count 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 5 -corner slow] {
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 25 -corner slow] {
     foreach point [get_property $path points] {
       set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
       if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
