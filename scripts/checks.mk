@@ -4,7 +4,7 @@ CHECK_TILE_DEF ?= build/tile/final.def
 CHECK_TOP_DEF ?= build/top/final.def
 CHECK_TILE_LEF ?= build/tile/views/tsu_tile.lef
 CHECK_SDC ?= constraints/tsu_top.sdc
-CHECK_ROUTE_REPORT ?= build/top/reports/route_drc.rpt
+CHECK_ROUTE_REPORT ?= build/top/reports/eco_route_drc.rpt
 IR_TILE_REPORT ?= build/signoff/tsu_tile/report.json
 IR_TOP_REPORT ?= build/signoff/tsu_top/report.json
 
