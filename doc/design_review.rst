@@ -225,9 +225,11 @@ or run that covers it. A run named
        of port 0's pin and 96 um west of port 3's, three to four times the
        wire of a port region.
      - medium
-     - Open: the enables miss setup by 73 to 94 ps in the trials; a spine
-       for each ready at the gates' height is not built.
-     - sign-off slack of run top-7; signoff/pending
+     - The top's ECO stage moves each port's enable logic to the middle of
+       its seven clock gates, removes the buffers after it and lets its
+       inverter, sized up, drive all seven; the enables meet at SS by
+       +8.5 ps or more (run top-15), where run top-14 missed by 35.9 ps.
+     - sign-off slack of runs top-14 and top-15
    * - M5
      - The input pins over the hub add 402 wires on M7 over tiles 2 and 3,
        whose strip already carries their 836 result wires: 1,238 of 1,576

@@ -283,15 +283,24 @@ since setup repaired on wires that detour round a crowded hub adds buffers
 where the hub is most crowded. Detailed routing runs for 40 minutes and then
 up to four further calls with other seeds, and keeps the call that left the
 fewest markers. The top does not route clean: run top-14 leaves 21,255
-tracks of overflow and 35 markers, most of them along the hub's east edge
-and where the input wires come down over the north tiles.
+tracks of overflow and 35 markers, and after the ECO stage's routing run
+top-15 leaves 33, most of them at the first M5 strap of the tile beside the
+hub's east edge and where the input wires come down over the north tiles.
 
-The top's ECO stage then swaps every cell on a path that misses setup at SS,
-or meets it by under 5 ps, for its SLVT twin, and swaps back those on paths
-that meet hold at FF by under 5 ps. The twins share footprint and pins, so
-no wire changes, which matters while the routing leaves markers. In run
-top-14 it swapped 1,781 cells and took setup in the flow's extraction to
--43.5 ps. It then draws the power grid again with each cut of
+The top's ECO stage starts with the enables of the port output registers'
+clock gates. Each port's seven gates span about 104 um of the slice row and
+open 75 to 120 ps ahead of the registers, while ``sconvK_ready`` arrives
+345 ps after the registers' mean clock. The stage moves the port's enable
+logic (an OAI21 and an inverter) to the middle of the gates' span, removes
+the buffers between the inverter and the gates, sizes the inverter up to
+INVx8 to drive all seven and the pin's buffer up to BUFx12f, legalizes these
+cells with every other cell held, and routes only their nets again (25 nets).
+
+It then swaps every cell on a path that misses setup at SS, or meets it by
+under 25 ps, for its SLVT twin, and swaps back those on paths that meet hold
+at FF by under 5 ps. The twins share footprint and pins, so no wire
+changes. In run top-15 it swapped 4,256 cells and took setup in the flow's
+extraction to -8.7 ps. It then draws the power grid again with each cut of
 a stack from M5 to M7 on its own pad, from the kit's VIA56 and VIA67 every
 0.088 um, so that the pads keep 32 nm of M6 between them with the patches
 that M6's least area adds, and with a V7 array of the kit's VIA78. Each new
@@ -300,7 +309,8 @@ pad lies inside the column of the old ones, so no routed wire comes nearer.
 Open points
 -----------
 
-The top must still route clean and meet setup. The crossbar meets its
-cycle after the ECO, but ``sconvK_ready`` misses the enable check of the
-output registers' clock gates by up to 35.9 ps at SS (run top-14), since the
-gated tree puts the check about 100 ps ahead of the registers. The outline is frozen, so the die may not grow.
+The top must still route clean and meet the slew limit. It meets setup
+after the ECO stage, by 1.76 ps at SS (run top-15), and the input wires,
+whose pins drive about 120 um over the north tiles before the first row,
+are among both its thinnest setup ends and its slew misses. The outline is
+frozen, so the die may not grow.

@@ -41,6 +41,7 @@ top-11   detailed routing      -100.7      -5,112.0  +9.21   17,792       40    
 top-12   routed, ECO            -29.0        -277.8  +4.87   21,618      111       7,604
 top-13   routed, ECO           -101.7          -377  +4.96   22,398       43       8,240
 top-14   routed, ECO            -35.9          -260  +4.69   21,255       35       8,242
+top-15   routed, ECO            +1.76             0  +4.29   21,255       33       8,241
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -100,9 +101,14 @@ Run top-14 adds the regrouping of scan enable loads after the clock tree to
 run top-13's flow, at commit 62b376a in the working checkout; its global
 route and everything after it differ from run top-13's.
 
-``signoff.csv`` holds the figures of the tile's passing sign-off run, written
-by the sign-off command's ``--record``; the command's record check compares
-later runs with it.
+Run top-15 is run top-14's top with the ECO stage of commit 91e1f03, which
+moves each port's enable logic to the middle of its output clock gates and
+routes those nets again (``top_port_enables.rst``); its stages up to fill
+were not run again, so its overflow is run top-14's.
+
+``signoff.csv`` holds the figures of the tile's passing sign-off run and of
+the top's run top-15, written by the sign-off command's ``--record``; the
+command's record check compares later runs with it.
 
 Records:
 
@@ -123,3 +129,4 @@ Records:
 - ``make_signoff.rst``: run top-7, ``make signoff`` from a clean checkout.
 - ``top_eco_slvt.rst``: run top-12, the threshold ECO stage, the scan enable tree by load count, the scan ports' budget and fourteen trials at global route.
 - ``top_grid_scan_repeaters.rst``: runs top-13 and top-14, the grid's stacks, the repeaters' reach, the scan enable tree, and four trials on the port clock gates.
+- ``top_port_enables.rst``: run top-15, the port clock-gate enables by ECO, and five trials at placement.
