@@ -160,3 +160,23 @@ clone's calls left 210, 40 and 40 signal markers against run top-14's 864,
    OPEN  slack        35 of 36 items passed, 281 s                       (tsu_top, -37.0 ps at SS)
    OPEN  routing      4 of 9 items passed, 515 s                         (tsu_top)
    SIGNOFF PARTIAL tsu_top (not signed off): 3 passed; open: routing, slack; not run: ...
+
+Port enables by ECO
+-------------------
+
+``bash .ci/run`` ran with an empty ``HOME`` on a fresh clone of commit
+91e1f03 (the ECO stage of run top-15) and returned 0 after 94 minutes 15
+seconds, while the working checkout's sign-off ran beside it. The clone
+rebuilt the tile's routed DEF and the top's global route byte for byte. The
+top's first router call ended at its 40-minute limit three rounds earlier than
+run top-14's, and the calls left 278, 40 and 40 signal markers; the ECO
+stage's routing kept 40. The top met setup by 1.36 ps at SS there, against
++1.76 ps in run top-15, and its routing check found 41 markers (40 shorts).
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 6 s
+   equivalence top final: proved (status 0), 5826 points, 5 s
+   PASS  slack        36 of 36 items passed, 297 s                       (tsu_top, +1.36 ps at SS)
+   OPEN  routing      4 of 8 items passed, 490 s                         (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 4 passed; open: routing; not run: ...

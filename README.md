@@ -31,8 +31,10 @@ ECO stage of commit 91e1f03, then `make handoff`, the top's whole sign-off
 with `--record` and the own checks (`runs/top_port_enables.rst`); the
 tile's figures come from its sign-off in run top-12, on the same GDS. The
 commits after 91e1f03 change only documents, the layout picture, the own
-checks' router report and `signoff/pending`. Bench figures come from the
-eleven bench runs.
+checks' router report and `signoff/pending`. `make ci` on a clean clone of
+91e1f03 passed in 94 minutes; its top routed to 41 markers and met setup by
+1.36 ps (`runs/clean_checkout_ci.rst`). Bench figures come from the eleven
+bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
