@@ -102,3 +102,31 @@ an earlier synthesis of a trial RTL: the build had been put together from
 scratch folders. Synthesis run again gave the same netlist byte for byte,
 and with its stages the check proved the top (status 0, 5,826 points,
 5 s), as it did on the clean clone of ee8071a.
+
+make signoff on the built tree (run top-15)
+-------------------------------------------
+
+``make signoff THREADS=6`` ran on the working checkout at commit 051a7f6,
+whose flow is that of 91e1f03, with every stage of run top-15 already
+built, while a clean clone ran ``.ci/run`` beside it. Make streamed both
+GDS files again (the tile's the same bytes as before) and rebuilt nothing
+else, then ran both sign-offs and the own checks, and returned 0 after 56 minutes 49 seconds: the top's verdict is
+OPEN, whose exit status is 0, and every own check passes.
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN tsu_top (not signed off): 27 passed; open: routing, lvs, electrical; ...
+   PASS  record       21 of 21 items passed, 0 s                          (tsu_top)
+   SCAN SHIFT PASS (tile and top, every chain)
+   FOURSTATE PASS (tile and top, RTL and netlist)
+   equivalence tile final: proved (status 0), 608 points, 6 s
+   equivalence top final: proved (status 0), 5826 points, 7 s
+   PASS slvt, PASS ir_split, PASS flat_timing SS setup WNS +8.6 ps, PASS flat_timing FF hold WNS +2.1 ps
+   PASS crossbar single-cycle setup at SS
+
+The top's figures are those of the sign-off run that wrote them into
+``runs/signoff.csv`` (``runs/top_port_enables.rst``), and its record check
+compares them now. Since the top's open checks end in OPEN, ``make
+signoff`` returns 0 although the top is not signed off; its log, not its
+status, tells.

@@ -160,6 +160,10 @@ BUFx2 drives 49 fF over the north tiles. The router's first call ends at
 its 40-minute limit, so a clean checkout on another machine routes the top
 somewhat differently, and these ends may then miss by a few picoseconds.
 
+``make signoff`` then ran as one command on the built tree
+(``make_signoff.rst``): the tile signs off, the top is OPEN with 27 checks
+passed, its record check among them, on routing, lvs and electrical.
+
 Own checks on run top-15: scan shift through every chain and four-state
 pass; equivalence of the routed top proved (5,826 points); SLVT tile 16.3%,
 top 10.5%, block 15.4%; IR split tile 0.288%, top 2.225%; flat timing setup

@@ -93,9 +93,10 @@ Closed:
   TT and FF, netlist, parasitics and constraints; the top's come from a
   routed top that is not signed off.
 - `make signoff` from a clean checkout, once (run top-7, on an earlier
-  layout), and on the built tree of run top-12 (`runs/make_signoff.rst`),
-  where the top's equivalence proved only after its synthesis hints, left
-  over from a trial, were made again.
+  layout), and on the built trees of runs top-12 and top-15
+  (`runs/make_signoff.rst`); on run top-15's it gave SIGNOFF PASS for the
+  tile, OPEN for the top with 27 checks passed (its record among them), and
+  every own check passed.
 - Own checks: floorplan and scan targets, scan shift through every chain,
   four-state control outputs after reset, equivalence of layout and RTL,
   SLVT share, static drop split, crossbar path.
@@ -122,10 +123,9 @@ Open:
 - LVS finds 31 shorts, those of the router's markers.
 - The sign-off command's DRC draws 172 of the top's 858 windows; no run has
   checked the whole die.
-- `make signoff` has not run as one command on run top-15's layout: its
-  parts ran one by one (hand-off, the top's sign-off, scan shift, four-state,
-  equivalence and the own checks, all listed above); the tile's sign-off was
-  not run again, since its GDS is unchanged byte for byte.
+- `make signoff` has run from a clean checkout only on run top-7's layout;
+  on run top-15's it ran on the built tree. It returns 0 while the top is
+  OPEN, so its log, not its status, tells whether a level is signed off.
 - Hold inside the tile is +1.4 ps, and flat hold +2.1 ps, little margin for
   the top's clock.
 - Four mutants survive at the top and their equivalence is argued, not proved
