@@ -109,7 +109,8 @@ Open:
   1 um gap, and where the input wires come down over the north tiles. The
   router's own count also holds the M6 patches of the pdn stage's
   single-cut stacks (32,230), which the ECO stage draws again with the
-  kit's vias. Four placement trials each routed to over a thousand markers
+  kit's vias. Two placement trials routed to over a thousand markers, and
+  two more raised the global-route overflow by half or more
   (`runs/top_port_enables.rst`).
 - The top's setup margin is thin: +1.76 ps at SS (`sconv3_ready` into
   port 3's control register) and +3.7 ps on the input wires. The router's
