@@ -15,8 +15,10 @@ EARLY      = $(SIGNOFF) run
 # the router stops with 1 when a check at the end fails, and the log keeps its messages
 PNR_LOG = -log
 
-# detailed routing ends after 40 minutes with the markers left, so that a congested top still reaches its reports
+# the tile's detailed routing ends after 40 minutes with the markers left; the top's has no time limit, since
+# the router spends the last quarter of a limit otherwise and the top's wires then follow the machine's speed
 export ROUTE_OPTIONS ?= -droute_time_limit 2400
+build/top/%: ROUTE_OPTIONS =
 
 # the top's routing still holds shorts, which stop extraction, so its views are extracted with them
 export VIEW_EXTRACT_OPTIONS ?= -allow_connection_faults
