@@ -1,9 +1,9 @@
 source flow/top/open_clocked.tcl
 
 # the first call stops after a fixed count of rounds, not at a time limit, so that the top routes alike on any
-# machine; its markers, about 200 at that point, are left to the calls after it
+# machine; its markers, about 140 at that point, are left to the calls after it
 set route_options [expr {[info exists ::env(ROUTE_OPTIONS)] ? $::env(ROUTE_OPTIONS) : {}}]
-set first_rounds 20
+set first_rounds 25
 
 # a further call starts from the wires of the one before, with another seed; the router goes on while a call
 # leaves fewer markers than any before it, and the database of the call that left the fewest is the result
