@@ -117,15 +117,44 @@ for {set port 0} {$port < 4} {incr port} {
   }
 
   # the pin's buffer now drives the wire to the enable gates as well, so it goes up to BUFx12f
+  set bypassed 0
   foreach load [[$ready getNet] getITerms] {
     set inst [$load getInst]
     if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && [dict exists $ahead $inst]} {
       $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
       dict set movers $inst [$inst getLocation]
+
+      # a buffer on its other branch goes as well, so that the pin's buffer drives the logic of the port's
+      # control registers, about 55 um north, directly (run top-15: a BUFx2 there took 37 ps of the path into
+      # count[1], which met by 1.8 ps)
+      set out [[$inst findITerm Y] getNet]
+      foreach iterm [$out getITerms] {
+        set buffer [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+        set behind [[$buffer findITerm Y] getNet]
+        set far {}
+        foreach pin [$behind getITerms] {
+          if {[$pin isInputSignal]} {
+            lappend far $pin
+          }
+        }
+        foreach pin [$buffer getITerms] {
+          if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+            $pin disconnect
+          }
+        }
+        odb::dbInst_destroy $buffer
+        foreach pin $far {
+          $pin disconnect
+          $pin connect $out
+        }
+        odb::dbNet_destroy $behind
+        incr bypassed
+      }
     }
   }
-  lappend enable_report [format "port %d: %s drives the %d clock gates from %.1f %.1f um, %d buffers removed" \
-    $port [$gate getName] [llength $gates] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $tree]]
+  lappend enable_report [format "port %d: %s drives the %d clock gates from %.1f %.1f um, %d buffers removed, %d on the control branch" \
+    $port [$gate getName] [llength $gates] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $tree] $bypassed]
 }
 global_connect
 
