@@ -34,6 +34,8 @@ TOP_RTL ?= $(call design_files,tsu_top)
 TOP_SYNTH_RTL = $(filter-out $(filter-out rtl/common/%,$(call design_files,tsu_tile)),$(TOP_RTL))
 
 # a stamp holds the sums of its inputs and is rewritten only when they change, so dates alone redo nothing
+# settings that a stamp holds are private to it: make hands a target's own variables on to every target that it
+# reaches from there, so the tile's stamps took the top synthesis settings under some goals and not others
 stamp = @mkdir -p $(@D); { sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -44,7 +46,7 @@ top: report-top check-top
 
 # tile: synthesis
 synth-tile: build/tile/synth.v
-build/tile/stamps/synth.sum: STAMP_SETTINGS = $(DONT_USE) $(SS_LIBS)
+build/tile/stamps/synth.sum: private STAMP_SETTINGS = $(DONT_USE) $(SS_LIBS)
 build/tile/stamps/synth.sum: $(TILE_RTL) constraints/tsu_tile.sdc tools/synth.tcl FORCE
 	$(stamp)
 build/tile/synth.v: build/tile/stamps/synth.sum
@@ -157,7 +159,7 @@ TILE_FAST_VIEW := build/tile/views/tsu_tile_FF.lib
 TOP_BLOCK_ENV = TILE_LEF=build/tile/views/tsu_tile.lef TILE_LIB=build/tile/views/tsu_tile_SS.lib TILE_LIB_FAST=$(TILE_FAST_VIEW) \
   TILE_CELL_AREA=$$(awk '/routed cells \(frozen\)/ {print $$4}' build/tile/reports/floorplan.txt)
 synth-top: build/top/synth.v
-build/top/stamps/synth.sum: STAMP_SETTINGS = $(DONT_USE) $(SS_LIBS)
+build/top/stamps/synth.sum: private STAMP_SETTINGS = $(DONT_USE) $(SS_LIBS)
 build/top/stamps/synth.sum: $(TOP_SYNTH_RTL) $(TILE_VIEWS) constraints/tsu_top.sdc tools/synth.tcl FORCE
 	$(stamp)
 build/top/synth.v: build/top/stamps/synth.sum
