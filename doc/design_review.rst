@@ -228,8 +228,8 @@ or run that covers it. A run named
      - The top's ECO stage moves each port's enable logic to the middle of
        its seven clock gates, removes the buffers after it and lets its
        inverter, sized up, drive all seven; the enables meet at SS by
-       +8.5 ps or more (run top-15), where run top-14 missed by 35.9 ps.
-     - sign-off slack of runs top-14 and top-15
+       +6.9 ps or more (run top-16), where run top-14 missed by 35.9 ps.
+     - sign-off slack of runs top-14 to top-16
    * - M5
      - The input pins over the hub add 402 wires on M7 over tiles 2 and 3,
        whose strip already carries their 836 result wires: 1,238 of 1,576

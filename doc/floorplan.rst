@@ -280,12 +280,14 @@ The top routes on M2 to M7 with layer adjustments of 0.45 on M2, 0.3 on M3
 and 0.2 above, which leave the router room for the hub's pins and make the
 global route spread the buses. Its global-route stage repairs hold only,
 since setup repaired on wires that detour round a crowded hub adds buffers
-where the hub is most crowded. Detailed routing runs for 40 minutes and then
-up to four further calls with other seeds, and keeps the call that left the
-fewest markers. The top does not route clean: run top-14 leaves 21,255
-tracks of overflow and 35 markers, and after the ECO stage's routing run
-top-15 leaves 33, most of them at the first M5 strap of the tile beside the
-hub's east edge and where the input wires come down over the north tiles.
+where the hub is most crowded. The detailed router's first call ends after
+25 rounds, not at a time limit, so that any machine gives the same wires,
+and up to four further calls with other seeds follow; the stage keeps the
+call that left the fewest markers. The top does not route clean: its global
+route leaves 21,255 tracks of overflow (run top-14), and after the ECO
+stage's routing run top-16 leaves 25 markers, 19 of them at the first M5
+strap of the tile beside the hub's east edge and 5 where the input wires
+come down over the north tiles.
 
 The top's ECO stage starts with the enables of the port output registers'
 clock gates. Each port's seven gates span about 104 um of the slice row and
@@ -293,13 +295,16 @@ open 75 to 120 ps ahead of the registers, while ``sconvK_ready`` arrives
 345 ps after the registers' mean clock. The stage moves the port's enable
 logic (an OAI21 and an inverter) to the middle of the gates' span, removes
 the buffers between the inverter and the gates, sizes the inverter up to
-INVx8 to drive all seven and the pin's buffer up to BUFx12f, legalizes these
-cells with every other cell held, and routes only their nets again (25 nets).
+INVx8 to drive all seven and the pin's buffer up to BUFx12f, and takes out
+the buffer on the pin buffer's other branch, so that the pin's buffer drives
+the logic of the port's control registers about 55 um north directly. It
+legalizes these cells with every other cell held and routes only their nets
+again.
 
 It then swaps every cell on a path that misses setup at SS, or meets it by
 under 25 ps, for its SLVT twin, and swaps back those on paths that meet hold
 at FF by under 5 ps. The twins share footprint and pins, so no wire
-changes. In run top-15 it swapped 4,256 cells and took setup in the flow's
+changes. In run top-16 it swapped 4,165 cells and took setup in the flow's
 extraction to -8.7 ps. It then draws the power grid again with each cut of
 a stack from M5 to M7 on its own pad, from the kit's VIA56 and VIA67 every
 0.088 um, so that the pads keep 32 nm of M6 between them with the patches
@@ -310,7 +315,7 @@ Open points
 -----------
 
 The top must still route clean and meet the slew limit. It meets setup
-after the ECO stage, by 1.76 ps at SS (run top-15), and the input wires,
+after the ECO stage, by 2.01 ps at SS (run top-16), and the input wires,
 whose pins drive about 120 um over the north tiles before the first row,
 are among both its thinnest setup ends and its slew misses. The outline is
 frozen, so the die may not grow.

@@ -42,6 +42,7 @@ top-12   routed, ECO            -29.0        -277.8  +4.87   21,618      111    
 top-13   routed, ECO           -101.7          -377  +4.96   22,398       43       8,240
 top-14   routed, ECO            -35.9          -260  +4.69   21,255       35       8,242
 top-15   routed, ECO            +1.76             0  +4.29   21,255       33       8,241
+top-16   routed, ECO            +2.01             0  +4.29   21,255       25       8,240
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -106,8 +107,15 @@ moves each port's enable logic to the middle of its output clock gates and
 routes those nets again (``top_port_enables.rst``); its stages up to fill
 were not run again, so its overflow is run top-14's.
 
+Run top-16 is run top-14's global route routed again with the router's
+first call ending after 25 rounds instead of at its time limit, and the ECO
+stage of commit aaa03dd, which also takes out the buffer on each ready pin
+buffer's control branch (``top_fixed_rounds.rst``), at commit aaa03dd in the
+working checkout; its overflow is run top-14's, and its DRC figure is
+sign-off's count of router markers.
+
 ``signoff.csv`` holds the figures of the tile's passing sign-off run and of
-the top's run top-15, written by the sign-off command's ``--record``; the
+the top's run top-16, written by the sign-off command's ``--record``; the
 command's record check compares later runs with it.
 
 Records:
@@ -130,3 +138,4 @@ Records:
 - ``top_eco_slvt.rst``: run top-12, the threshold ECO stage, the scan enable tree by load count, the scan ports' budget and fourteen trials at global route.
 - ``top_grid_scan_repeaters.rst``: runs top-13 and top-14, the grid's stacks, the repeaters' reach, the scan enable tree, and four trials on the port clock gates.
 - ``top_port_enables.rst``: run top-15, the port clock-gate enables by ECO, and five trials at placement.
+- ``top_fixed_rounds.rst``: run top-16, detailed routing by fixed rounds and the control branch of the ready pins.
