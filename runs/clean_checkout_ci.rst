@@ -180,3 +180,23 @@ stage's routing kept 40. The top met setup by 1.36 ps at SS there, against
    PASS  slack        36 of 36 items passed, 297 s                       (tsu_top, +1.36 ps at SS)
    OPEN  routing      4 of 8 items passed, 490 s                         (tsu_top)
    SIGNOFF PARTIAL tsu_top (not signed off): 4 passed; open: routing; not run: ...
+
+Fixed rounds
+------------
+
+``bash .ci/run`` ran with an empty ``HOME`` on a fresh clone of commit
+aaa03dd (the flow of run top-16), while the working checkout's sign-off and
+own checks ran beside it. The top's router now stops after a fixed count of
+rounds and has no time limit, and the clone's routed top came out byte for
+byte as run top-16's: the detailed route's, fill's and ECO stage's DEF files
+and the final database. Every router call repeated the working checkout's
+marker counts, and the clone returned 0 after 106 minutes 18 seconds, its
+top meeting setup by +2.01 ps as in run top-16.
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 6 s
+   equivalence top final: proved (status 0), 5826 points, 6 s
+   PASS  slack        36 of 36 items passed, 232 s                       (tsu_top, +2.01 ps at SS)
+   OPEN  routing      4 of 8 items passed, 486 s                         (tsu_top, 25 markers)
+   SIGNOFF PARTIAL tsu_top (not signed off): 4 passed; open: routing; not run: ...

@@ -130,3 +130,30 @@ The top's figures are those of the sign-off run that wrote them into
 compares them now. Since the top's open checks end in OPEN, ``make
 signoff`` returns 0 although the top is not signed off; its log, not its
 status, tells.
+
+make signoff on the built tree (run top-16)
+-------------------------------------------
+
+``make signoff`` ran on the working checkout with the Makefile of commit
+620a322 and the flow of aaa03dd, with every stage of run top-16 already
+built, while a clean clone ran ``.ci/run`` beside it. Make rebuilt nothing,
+ran both sign-offs and the own checks, and returned 0 after 39 minutes 14
+seconds: the tile signs off, and the top is OPEN with 27 checks passed, its
+record check among them.
+
+.. code-block:: text
+
+   SIGNOFF PASS tsu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       21 of 21 items passed, 0 s                          (tsu_top)
+   SIGNOFF OPEN tsu_top (not signed off): 27 passed; open: routing, lvs, electrical; ...
+   SCAN SHIFT PASS (tile and top, every chain)
+   FOURSTATE PASS (tile and top, RTL and netlist)
+   equivalence tile final: proved (status 0), 608 points, 5 s
+   equivalence top final: proved (status 0), 5826 points, 5 s
+   PASS slvt, PASS ir_split, PASS flat_timing SS setup WNS +8.6 ps, PASS flat_timing FF hold WNS +2.1 ps
+   PASS crossbar single-cycle setup at SS
+
+Before the Makefile's stamp settings were made private, a goal that reached
+the tile's stages through the top's synthesis stamp gave their stamps the
+synthesis settings, and another goal took them off again, so make redid the
+tile's stages (to the same bytes) between goals.

@@ -123,6 +123,12 @@ through every chain and four-state pass; equivalence of both routed levels
 proved (tile 608 points, top 5,826); SLVT tile 16.3%, top 10.4%, block
 15.3%; IR split tile 0.288%, top 2.225%; flat timing and the crossbar pass.
 
+``make ci`` on a clean clone of aaa03dd, run beside the sign-off, rebuilt
+the routed top byte for byte and passed in 106 minutes
+(``clean_checkout_ci.rst``). ``make signoff`` then ran as one command on the
+built tree (``make_signoff.rst``): the tile signs off, and the top is OPEN
+with 27 checks passed, its record check among them.
+
 What is not done
 ----------------
 
@@ -130,6 +136,6 @@ What is not done
 - The thin setup ends: three ``pa_data`` inputs (+2.0 to +9.9 ps), whose
   pins' BUFx2 drives 49 fF over the north tiles before the first buffer,
   and the enables (+6.9 ps). The route no longer depends on the machine,
-  so a clean checkout meets them by the same figures.
+  so the clean checkout met them by the same figures.
 - The router's result still moves with small changes to what it is given:
   the 20-round and 25-round routes differ by 19 markers.
