@@ -76,6 +76,44 @@ Trials not kept
   again against the grid as the ECO stage draws it last: 42 signal markers
   against 38 before.
 
+A grid without the stacks at the hub's east edge
+------------------------------------------------
+
+Sign-off's 19 M6 shorts of run top-16 all lie on the first M5 strap pair of
+the south tile east of the hub (x = 198.7 to 199.3 um), where the grid's
+stacks from M5 to M8 put a VDD and a VSS pad, 2 um each with 1 um between
+them, on M6 and M7 every 21.8 um, across the M6 wires that run east from the
+hub. A trial took that column's stacks (cuts and pads) out of the pdn stage
+and of the ECO stage's grid:
+
+=================================================  ==============  ==============
+Figure                                              run top-16      trial
+=================================================  ==============  ==============
+global placement                                    --              the same
+global-route overflow (tracks)                      21,255          17,150
+router's signal markers, first call's round 9       619             157
+router's first call                                 25 rounds,      13 rounds,
+                                                    ~140 left       none left
+router's signal markers after the ECO stage         24              0
+sign-off routing check                              25 markers      clean
+setup at SS (sign-off, after the ECO stage)         +2.01 ps        -29.3 ps,
+                                                                    9 ends
+hold at FF (sign-off)                               +4.29 ps        -0.55 ps,
+                                                                    1 end
+=================================================  ==============  ==============
+
+The detailed placement came out different, and its repair split port 0's
+enable logic over two cloned OA21 gates, so the ECO stage's enable rebuild,
+which looks for the one gate that drives all seven clock gates, stopped with
+its error; with that port left as placed it ran, and sign-off then read the
+misses above (port 3's slice 0 enable at -29.3 ps, and ``res_ports[0]`` of
+tile 0 into ``u_reorder.head_ports[0]`` at -0.55 ps). Sign-off's drop
+analysis, run alone on run top-16's layout with and without that column's
+stacks, read the same worst drop both ways (VDD 1.57%, VSS 1.46%; run alone
+the check reads lower figures than in the whole sign-off, 2.15% and 2.23%).
+The trial is not in the flow: its timing needs the enable rebuild for
+cloned gates and a hold repair, and then a whole sign-off.
+
 Run top-16
 ----------
 
@@ -132,7 +170,8 @@ with 27 checks passed, its record check among them.
 What is not done
 ----------------
 
-- Routing, LVS and slew stay open as in run top-15, with the counts above.
+- Routing, LVS and slew stay open as in run top-15, with the counts above;
+  the trial above routed clean but is not in the flow.
 - The thin setup ends: three ``pa_data`` inputs (+2.0 to +9.9 ps), whose
   pins' BUFx2 drives 49 fF over the north tiles before the first buffer,
   and the enables (+6.9 ps). The route no longer depends on the machine,

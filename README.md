@@ -119,7 +119,11 @@ Open:
   single-cut stacks (32,230), which the ECO stage draws again with the
   kit's vias. Two placement trials routed to over a thousand markers, and
   two more raised the global-route overflow by half or more
-  (`runs/top_port_enables.rst`).
+  (`runs/top_port_enables.rst`). A trial without the grid's stacks on that
+  strap routed clean at sign-off, with the same worst static drop, but
+  missed setup by 29.3 ps and hold by 0.55 ps, since its ECO stage could not
+  rebuild port 0's enables; it is not in the flow
+  (`runs/top_fixed_rounds.rst`).
 - The top's setup margin is thin: +2.01 ps at SS on the input wires
   (`pa_data[266]`), whose pins drive 49 fF before the first buffer, and
   +6.9 ps into the output clock gates' enables.
