@@ -200,3 +200,7 @@ top meeting setup by +2.01 ps as in run top-16.
    PASS  slack        36 of 36 items passed, 232 s                       (tsu_top, +2.01 ps at SS)
    OPEN  routing      4 of 8 items passed, 486 s                         (tsu_top, 25 markers)
    SIGNOFF PARTIAL tsu_top (not signed off): 4 passed; open: routing; not run: ...
+
+A second clean clone, of commit 26317eb with the Makefile's private stamp
+settings of 620a322, passed in 110 minutes 35 seconds, and its final DEF and
+database again equal run top-16's byte for byte.

@@ -35,8 +35,8 @@ figures come from its sign-off in run top-12, on the same GDS, which `make
 signoff` repeated on run top-16's tree. The commits after aaa03dd change
 only documents, the layout picture, `runs/signoff.csv`, `signoff/pending`
 and the Makefile's stamp settings (620a322). `make ci` on a clean clone of
-aaa03dd passed in 106 minutes, and its routed top is run top-16's byte for
-byte (`runs/clean_checkout_ci.rst`). Bench figures come from the eleven
+aaa03dd passed in 106 minutes, and one of 26317eb in 110, each with a routed
+top equal to run top-16's byte for byte (`runs/clean_checkout_ci.rst`). Bench figures come from the eleven
 bench runs.
 
 | target | specification | measured | source |
