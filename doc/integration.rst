@@ -27,24 +27,30 @@ edges after it is sampled low. The minimum length of either is one cycle of
 its clock. After ``rst_n`` the configuration must be committed again before
 triangles are accepted.
 
-At power-up, when no flop holds a known value, ``rst_n`` must stay low until
-``ring_rst_n`` has taken effect, that is for four ``rclk`` cycles after the
-first ``rclk`` edge that samples ``ring_rst_n`` low. A commit request that the
-top's ring node powers up with can otherwise complete a commit of unwritten
-staging registers before the ring reset clears it, and ``pa_ready`` then rises
-with no commit.
+At power-up both resets must be asserted, and ``rst_n`` must be held low
+after ``ring_rst_n`` for the time that *Boiro-TSU specification* gives under
+*Clocks and resets* (Power-up).
 
 Configuration sequence
 ----------------------
 
-1. Write the ten tile registers, with broadcast writes where every tile takes
-   the same value.
+1. Write the ten tile registers with the same values in every tile, with
+   broadcast writes (node 15) or with the same writes to each tile.
 2. Write the commit register.
 3. Read the status register until ``pending`` reads 0, then check that
    ``write_dropped`` is 0 and ``config_valid`` is 1.
 
-A commit waits until every triangle in flight has been delivered, so a scan
-converter that stalls delays it.
+A commit waits until every port has passed every triangle in flight, so a
+scan converter that stalls delays it.
+
+After a ring reset, repeat the whole sequence, since packets in the ring were
+dropped. For two ``rclk`` cycles after the reset, status can show the
+``config_valid`` of before it. The top node reads ``config_valid`` through a
+two-flop synchronizer, which sees the ``gclk`` side abandon a commit two
+edges after the reset takes effect. After a reset of one cycle, status reads
+sampled at the first and second edges at which ``ring_rst_n`` is high again
+can therefore return the old value, after a reset of two cycles only the
+first, and after a longer one none.
 
 Power
 -----

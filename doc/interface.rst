@@ -50,9 +50,11 @@ the same cycle. The source may change ``pa_data`` and drop ``pa_valid`` only
 after a transfer. ``pa_ready`` is low while the active configuration is not
 valid, while a commit is draining the block, while 32 triangles are in
 flight, and around a reset as the specification states. Two accepted
-triangles can wait in the input stage without a sequence number, so at most
-34 triangles are accepted and not yet retired when a stalled port stops the
-input.
+triangles can wait in the input stage without a sequence number, so when a
+stalled port stops the input, at most 34 accepted triangles have not been
+passed by every port (30 with seven tiles, which hold 28 in flight when every
+tile is full). The stalled port holds up to three more that it has passed
+but not delivered.
 
 Result ports
 ~~~~~~~~~~~~
@@ -113,7 +115,8 @@ writes to an unused register, have no effect.
    ===========  ==================  ======================================================
 
 Staging registers are not reset. Their values after power-up are unknown
-until written.
+until written. A triangle uses the registers of the tile that processes it,
+which is not specified, so every tile must be given the same values.
 
 .. table:: Top node registers (addr[7:4] = 14)
 
@@ -212,6 +215,6 @@ slot 14, which leaves one cycle for the round-robin to serve another tile
 first. A later credit would make a triangle miss slot 0, and an earlier one
 would keep each triangle waiting longer in the holding register, which adds
 to the triangles in flight. The latency from acceptance to delivery at an
-idle block is therefore 3 + 27 + 4 = 34 cycles. At the full rate of 9/16
-triangles per cycle that keeps about 20 triangles in flight, within the 32
+idle block is therefore 3 + 27 + 4 = 34 cycles. At the full rate of 8/16
+triangles per cycle that keeps about 17 triangles in flight, within the 32
 that the sequence numbers allow, and 14 tiles would keep about 30.

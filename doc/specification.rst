@@ -203,7 +203,7 @@ The box is ``xmin = min(pixel index) - 2`` and ``xmax = max(pixel index) +
 2`` over the three vertices, and likewise for y. It is clamped to the
 scissor: ``xmin = max(xmin, scissor xmin)``, ``xmax = min(xmax, scissor
 xmax)``. The pixel indices, the widening and the clamp are exact signed
-integers (19 bits hold every value), and the scissor bounds are unsigned. The
+integers (20 bits hold every value), and the scissor bounds are unsigned. The
 box is empty when xmin > xmax or ymin > ymax after the clamp.
 
 Reciprocal error and the two-pixel margin
@@ -323,11 +323,15 @@ Each accepted triangle gets a 5-bit sequence number in acceptance order.
 Each port delivers, in increasing acceptance order, exactly the results
 whose outcome names that port. The order between ports is free. A port
 whose ``sconvK_ready`` stays high takes one result per cycle. A port held
-not ready stalls only the results that it must deliver, and only once 32
-triangles are in flight does it stop the input.
+not ready stalls the results that it must deliver and, since a tile releases
+results in its start order, every result behind one of them in the same
+tile. It stops the input once 32 triangles are in flight, or once every tile
+holds four, which comes first with seven tiles.
 
 A triangle is in flight from the cycle its sequence number is assigned until
-every port has passed it. At most 32 are in flight. Its result is popped
+every port has passed it. A port has passed a triangle once its result has
+entered the port's output or skid registers, or at once when the port is not
+in the result's mask. At most 32 are in flight. Its result is popped
 from its tile once every port in its mask has taken it, so tiles may pop out
 of sequence order. The oldest undelivered triangle is always at the head of
 its tile, and every port that needs it can take it, so no port waits on
