@@ -21,6 +21,7 @@ module tsu_fma #(
   output logic                 out_valid,
   output logic [31:0]          out_result,
   output logic                 out_overflow,
+  output logic                 out_exact,
   output logic [TAG_WIDTH-1:0] out_tag
 );
 
@@ -324,6 +325,7 @@ module tsu_fma #(
   // stage 6: rounding and the result's special cases
   logic [31:0] result;
   logic        overflow;
+  logic        exact;
 
   tsu_fma_round u_round (
     .significand(s5_significand),
@@ -335,12 +337,14 @@ module tsu_fma #(
     .special    (s5_special),
     .round_up   (s5_round_up),
     .result     (result),
-    .overflow   (overflow)
+    .overflow   (overflow),
+    .exact      (exact)
   );
 
   always_ff @(posedge stage_clock[6]) begin
     out_result <= result;
     out_overflow <= overflow;
+    out_exact <= exact;
     out_tag <= s5_tag;
   end
 

@@ -8,7 +8,8 @@ module tsu_fma_round (
   input  logic               special,
   input  logic               round_up,
   output logic [31:0]        result,
-  output logic               overflow
+  output logic               overflow,
+  output logic               exact
 );
 
   logic               increment;
@@ -31,6 +32,9 @@ module tsu_fma_round (
 
   assign too_large = final_exponent >= 12'sd255;
   assign too_small = final_exponent <= 12'sd0;
+
+  // the result equals the exact value: nothing rounded off, flushed or saturated
+  assign exact = zero | (~special & ~round_bit & ~sticky & ~too_large & ~too_small);
 
   always_comb begin
     overflow = 1'b0;

@@ -4,14 +4,18 @@
 Each output line holds nine hexadecimal fields:
 a b c d e mode result flags category
 where mode is in_negate_cd | in_round_up << 1, and flags is
-out_overflow | early_negative << 1 | early_zero << 2.
+out_overflow | early_negative << 1 | early_zero << 2 | out_exact << 3.
 """
 
 import argparse
+import collections
+import itertools
+import math
 import multiprocessing
 import os
 import random
 import sys
+from fractions import Fraction
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
@@ -33,6 +37,13 @@ CATEGORIES = [
 ]
 
 WEIGHTS = [12, 12, 20, 10, 10, 10, 10, 8, 6, 5, 5, 2]
+
+# category numbers after the random mix
+DIRECTED = len(CATEGORIES)
+EXACT = DIRECTED + 1
+
+# one vector of the exactness category follows every EXACT_SPACING of the mix
+EXACT_SPACING = 10
 
 
 def pack(sign, exponent, fraction):
@@ -278,6 +289,272 @@ def case_special(rng):
 BUILDERS = {name: globals()["case_" + name] for name in CATEGORIES}
 
 
+# exactness category: a third term chosen against two others leaves an exact
+# result, or one a single step from it
+
+Term = collections.namedtuple("Term", "value pair addend")
+
+SIGN = 0x80000000
+
+
+def lead_exponent(value):
+    """e with 2**e <= abs(value) < 2**(e+1), for a nonzero value."""
+    magnitude = abs(Fraction(value))
+    e = magnitude.numerator.bit_length() - magnitude.denominator.bit_length()
+    if Fraction(2) ** e > magnitude:
+        e -= 1
+    return e
+
+
+def float_bits(value):
+    """The normal number or zero equal to value, or None."""
+    if value == 0:
+        return 0
+    bits, overflow = fp.round_nearest_even(value)
+    if overflow or not bits & 0x7FFFFFFF or fp.input_value(bits) != value:
+        return None
+    return bits
+
+
+def power(exponent):
+    assert -126 <= exponent <= 127
+    return pack(0, exponent + 127, 0)
+
+
+def power_pair(exponent):
+    """Two normal powers of two whose product is 2**exponent."""
+    first = max(-126, min(127, exponent // 2))
+    return power(first), power(exponent - first)
+
+
+def short_float(rng, lead, width, sign):
+    """A normal number of binade lead with exactly width significant bits."""
+    fraction = (rng.getrandbits(width - 1) | 1) << (24 - width) if width > 1 else 0
+    return pack(sign, lead + 127, fraction)
+
+
+def random_width(rng):
+    return rng.choice([1, 24, rng.randint(1, 12), rng.randint(1, 24)])
+
+
+def factor_exponents(rng, lead):
+    low = max(-126, lead - 127)
+    high = min(127, lead + 126)
+    if low > high:
+        return None
+    first = rng.randint(low, high)
+    return first, lead - first
+
+
+def split(rng, value):
+    """Normal c and d with c*d == value, d a power of two, or None."""
+    exponents = factor_exponents(rng, lead_exponent(value))
+    if exponents is None:
+        return None
+    c = float_bits(value / Fraction(2) ** exponents[1])
+    if c is None:
+        return None
+    return c, power(exponents[1])
+
+
+def zero_operand(rng):
+    return rng.choice([0, SIGN, pack(rng.getrandbits(1), 0, rng.getrandbits(23))])
+
+
+def zero_term(rng):
+    return Term(Fraction(0), (zero_operand(rng), number(rng, rng.randint(0, 254))), zero_operand(rng))
+
+
+def value_term(rng, value):
+    if value == 0:
+        return zero_term(rng)
+    pair = split(rng, value)
+    addend = float_bits(value)
+    if pair is None and addend is None:
+        return None
+    return Term(value, pair, addend)
+
+
+def product_term(rng, lead, sign=None):
+    exponents = factor_exponents(rng, lead)
+    if exponents is None:
+        return None
+    if sign is None:
+        sign = rng.getrandbits(1)
+    a = short_float(rng, exponents[0], random_width(rng), sign)
+    b = short_float(rng, exponents[1], random_width(rng), 0)
+    value = fp.input_value(a) * fp.input_value(b)
+    return Term(value, (a, b), float_bits(value))
+
+
+def addend_term(rng, lead, sign=None):
+    if not -126 <= lead <= 127:
+        return None
+    if sign is None:
+        sign = rng.getrandbits(1)
+    e = short_float(rng, lead, random_width(rng), sign)
+    return Term(fp.input_value(e), split(rng, fp.input_value(e)), e)
+
+
+def random_term(rng, lead, sign=None):
+    builder = product_term if rng.random() < 0.6 else addend_term
+    return builder(rng, lead, sign)
+
+
+def arrange(rng, terms, negate):
+    """Operands whose contributions a*b, s*c*d and e are the three terms, or None."""
+    orders = [order for order in itertools.permutations(terms)
+              if order[0].pair and order[1].pair and order[2].addend is not None]
+    if not orders:
+        return None
+    first, second, third = rng.choice(orders)
+    a, b = first.pair
+    c, d = second.pair
+    if negate:
+        c ^= SIGN
+    if rng.random() < 0.5:
+        a, b = b, a
+    if rng.random() < 0.5:
+        c, d = d, c
+    return [a, b, c, d, third.addend]
+
+
+def target_lead(rng):
+    style = rng.random()
+    if style < 0.6:
+        return rng.randint(-126, 127)
+    if style < 0.8:
+        return rng.randint(-134, -120)
+    return rng.randint(121, 129)
+
+
+def exact_sized(rng, negate):
+    # results of every width and binade, or a unit, half a unit or less beside one
+    lead = target_lead(rng)
+    first = random_term(rng, lead + rng.randint(0, 1))
+    if first is None:
+        return None
+    placement = rng.random()
+    if placement < 0.5:
+        second = random_term(rng, lead - rng.randint(0, 24))
+    elif placement < 0.75:
+        second = random_term(rng, lead - rng.randint(24, 50))
+    else:
+        second = random_term(rng, lead + rng.randint(-1, 2), int(first.value > 0))
+    if second is None or first.value + second.value == 0:
+        return None
+    total = first.value + second.value
+    unit = Fraction(2) ** (lead_exponent(total) - rng.randint(1, 24) + 1)
+    result = math.floor(total / unit + Fraction(1, 2)) * unit
+    if result == 0:
+        return None
+    step = rng.choice([None, None, None, 0, 1, rng.randint(2, 40)])
+    if step is not None:
+        result += rng.choice([-1, 1]) * Fraction(2) ** (lead_exponent(result) - 23 - step)
+    residual = value_term(rng, result - total)
+    if residual is None:
+        return None
+    return arrange(rng, [first, second, residual], negate)
+
+
+def exact_far(rng, negate):
+    # the smaller product far below the larger, within the window's clamp and beyond it
+    distance = rng.choice([rng.randint(20, 80), rng.randint(70, 80), rng.randint(80, 340)])
+    lead = rng.randint(max(-126, distance - 252), 127)
+    large = product_term(rng, lead)
+    small = product_term(rng, lead - distance)
+    if large is None or small is None:
+        return None
+    style = rng.random()
+    if style < 0.3:
+        addend = value_term(rng, -large.value)
+    elif style < 0.6:
+        offset = 0
+        if rng.random() < 0.5:
+            offset = rng.choice([-1, 1]) * Fraction(2) ** (lead_exponent(small.value) - rng.randint(20, 30))
+        addend = value_term(rng, offset - small.value)
+    elif style < 0.8:
+        addend = zero_term(rng)
+    else:
+        addend = addend_term(rng, lead - distance + rng.randint(-30, 30))
+    if addend is None or addend.addend is None:
+        return None
+    products = [large, small]
+    rng.shuffle(products)
+    a, b = products[0].pair
+    c, d = products[1].pair
+    if negate:
+        c ^= SIGN
+    return [a, b, c, d, addend.addend]
+
+
+def exact_zero(rng, negate):
+    # exact cancellation to zero
+    lead = rng.randint(-200, 200)
+    style = rng.random()
+    if style < 0.15:
+        return arrange(rng, [zero_term(rng) for _ in range(3)], negate)
+    first = product_term(rng, lead)
+    if first is None:
+        return None
+    if style < 0.5:
+        c, d = scaled_pair(rng, *first.pair)
+        second = Term(-first.value, (c ^ SIGN, d), float_bits(-first.value))
+        return arrange(rng, [first, second, zero_term(rng)], negate)
+    if style < 0.75:
+        second = zero_term(rng)
+    else:
+        second = random_term(rng, lead - rng.randint(0, 24))
+        if second is None:
+            return None
+    third = value_term(rng, -first.value - second.value)
+    if third is None:
+        return None
+    return arrange(rng, [first, second, third], negate)
+
+
+def exact_edge(rng, negate):
+    # exact values near 2**-126 and 2**128, of up to 25 significant bits
+    lead = rng.randint(-140, -123) if rng.random() < 0.5 else rng.randint(124, 129)
+    width = rng.choice([1, 2, 24, 25, rng.randint(1, 25)])
+    if rng.random() < 0.3:
+        significand = (1 << width) - 1
+    else:
+        significand = (1 << (width - 1)) | (rng.getrandbits(width - 1) | 1 if width > 1 else 0)
+    value = rng.choice([-1, 1]) * significand * Fraction(2) ** (lead - width + 1)
+    style = rng.random()
+    if style < 0.3:
+        terms = [value_term(rng, value), zero_term(rng), zero_term(rng)]
+    elif style < 0.65:
+        kept = rng.randint(1, min(24, width))
+        unit = Fraction(2) ** (lead - kept + 1)
+        upper = math.trunc(value / unit) * unit
+        terms = [value_term(rng, upper), value_term(rng, value - upper), zero_term(rng)]
+    else:
+        helper = random_term(rng, lead + rng.randint(0, 24))
+        if helper is None:
+            return None
+        terms = [helper, value_term(rng, value - helper.value), zero_term(rng)]
+    if None in terms:
+        return None
+    return arrange(rng, terms, negate)
+
+
+EXACT_BUILDERS = [exact_sized, exact_far, exact_zero, exact_edge]
+EXACT_WEIGHTS = [5, 2, 1, 2]
+
+
+def exact_case(rng):
+    negate = rng.getrandbits(1)
+    round_up_mode = rng.getrandbits(1)
+    builder = rng.choices(EXACT_BUILDERS, EXACT_WEIGHTS)[0]
+    for _ in range(1000):
+        operands = builder(rng, negate)
+        if operands is not None:
+            return operands, negate, round_up_mode, EXACT
+    raise RuntimeError("%s found no operands" % builder.__name__)
+
+
 def directed_cases():
     one = 0x3F800000
     two = 0x40000000
@@ -365,14 +642,92 @@ def directed_cases():
     cases.append([0x7F800000, 0, 0, 0, 0, 0, 0])
     cases.append([0x7FC00000, 0, one, one, 0xBF800000, 0, 1])
     cases.append([0xFF800000, one, 0, 0, 0, 0, 0])
+
+    # exact results of every width, in the lowest, middle and top binades:
+    # x*(1 + 2**-23) - x*2**-23 leaves x
+    for width in range(1, 25):
+        fraction = ((1 << (width - 1)) | 1) << (24 - width) & 0x7FFFFF if width > 1 else 0
+        for exponent in (1, 2, 64, 127, 150, 253, 254):
+            value = pack(width & 1, exponent, fraction)
+            for mode in (0, 1):
+                cases.append([value, 0x3F800001, value, 0x34000000, 0, 1, mode])
+
+    # a unit, half a unit and less beside an exact result, on both sides
+    for base in (one, 0x3FFFFFFF, 0x4B000001, tiny, 0x00FFFFFF, 0x7F000000, maxfloat):
+        ulp = ((base >> 23) & 0xFF) - 150
+        for step in (0, 1, 2, 3, 30, 60):
+            c, d = power_pair(ulp - step)
+            for negate in (0, 1):
+                for mode in (0, 1):
+                    cases.append([base, one, c, d, 0, negate, mode])
+
+    # exact values below 2**-126 flush, alone and after cancellation
+    for value in (Fraction(1, 2 ** 130), Fraction(3, 2 ** 140), Fraction(1, 2 ** 127), Fraction(1, 2 ** 149),
+                  Fraction(2 ** 24 - 1, 2 ** 150), Fraction(1, 2 ** 126), Fraction(2 ** 23 + 1, 2 ** 149)):
+        c = float_bits(value * 2 ** 64)
+        d = power(-64)
+        rest = float_bits(value - Fraction(1, 2 ** 125))
+        for sign in (0, 1):
+            for mode in (0, 1):
+                cases.append([c ^ sign << 31, d, 0, 0, 0, 0, mode])
+                if rest is not None:
+                    cases.append([rest ^ sign << 31, one, 0, 0, 0x01000000 ^ sign << 31, 0, mode])
+
+    # exact cancellation to zero
+    for mode in (0, 1):
+        cases.append([0x40490FDB, 0x402DF854, 0x402DF854, 0x40490FDB, 0x80000000, 1, mode])
+        cases.append([0x40490FDB, 0x402DF854, 0xC02DF854, 0x40490FDB, 0x00000000, 0, mode])
+        cases.append([0x40490FDB, one, 0, 0, 0xC0490FDB, 0, mode])
+        cases.append([0x3FC00000, 0x3FC00000, one, one, 0xC0500000, 0, mode])
+        cases.append([0x3FC00000, 0x3FC00000, one, one, 0xBFA00000, 1, mode])
+        cases.append([0xBFC00000, 0x3FC00000, 0x80000000, one, 0x40100000, 0, mode])
+        cases.append([maxfloat, one, maxfloat, one, 0, 1, mode])
+        cases.append([tiny, one, 0x3F800000, tiny, 0x80000000, 1, mode])
+        cases.append([one, one, one, one, 0x00000001, 1, mode])
+        cases.append([0x80000000, one, 0x80000000, one, 0x80000000, 0, mode])
+        cases.append([0x80000000, 0x807FFFFF, 0x00000000, 0xFF7FFFFF, 0x80000001, 1, mode])
+
+    # a product far below the other still leaves the result inexact, past
+    # the 73 columns that the window moves it too; an addend that cancels
+    # the larger product leaves the smaller one exact
+    for distance in (24, 25, 26, 47, 48, 49, 72, 73, 74, 75, 76, 100, 150, 200, 250):
+        c, d = power_pair(-distance)
+        for negate in (0, 1):
+            for mode in (0, 1):
+                cases.append([one, one, c, d, 0, negate, mode])
+                cases.append([0x3FFFFFFF, one, c | 0x7FFFFF, d, 0, negate, mode])
+                cases.append([one, one, c, d, 0xBF800000, negate, mode])
+                if distance <= 126:
+                    y = power(-distance) | (negate ^ 1) << 31
+                    cases.append([one, one, c, d, y, negate, mode])
+                    cases.append([one, one, c, d, y + 1, negate, mode])
+                if distance <= 76:
+                    cases.append([one, one, c, d, power(-distance - 50), negate, mode])
+
+    # results beyond 2**128 saturate when negative in upward mode
+    for mode in (0, 1):
+        cases.append([0xFF000000, two, 0, 0, 0, 0, mode])
+        cases.append([0xFF7FFFFF, one, 0, 0, 0, 0, mode])
+        cases.append([maxfloat, 0x3F800001, maxfloat, 0x34000000, 0, 1, mode])
+        cases.append([0xFF7FFFFF, 0x3F800001, 0xFF7FFFFF, 0x34000000, 0, 1, mode])
+        cases.append([0xFF7FFFFF, one, 0x7F7FFFFF, one, 0xFF7FFFFF, 0, mode])
+        cases.append([0x7F7FFFFF, one, 0x7F7FFFFF, one, 0x7F7FFFFF, 1, mode])
     return cases
+
+
+def is_exact(operands, negate, result):
+    """The result equals the exact value: not rounded, flushed or saturated."""
+    if fp.has_special(*operands) or fp.is_special(result):
+        return False
+    return fp.to_fraction(result) == fp.fma2_exact(*operands, negate)
 
 
 def evaluate(operands, negate, round_up_mode):
     a, b, c, d, e = operands
     result, overflow = fp.fma2(a, b, c, d, e, negate, round_up_mode)
     negative, zero = fp.fma2_early(a, b, c, d, e, negate)
-    flags = int(overflow) | int(negative) << 1 | int(zero) << 2
+    exact = is_exact(operands, negate, result)
+    flags = int(overflow) | int(negative) << 1 | int(zero) << 2 | int(exact) << 3
     return result, flags
 
 
@@ -394,10 +749,14 @@ def random_case(rng):
 def chunk(arguments):
     seed, count = arguments
     rng = random.Random(seed)
+    exact_rng = random.Random("exact %d" % seed)
     lines = []
-    for _ in range(count):
+    for index in range(count):
         operands, negate, round_up_mode, category = random_case(rng)
         lines.append(format_line(operands, negate, round_up_mode, category))
+        # a separate generator, so the mix stays the same for a seed
+        if index % EXACT_SPACING == EXACT_SPACING - 1:
+            lines.append(format_line(*exact_case(exact_rng)))
     return "\n".join(lines) + "\n" if lines else ""
 
 
@@ -413,7 +772,7 @@ def main():
     with open(options.out, "w") as output:
         if options.directed:
             for row in directed_cases():
-                output.write(format_line(row[:5], row[5], row[6], len(CATEGORIES)) + "\n")
+                output.write(format_line(row[:5], row[5], row[6], DIRECTED) + "\n")
         block = 20000
         jobs = []
         remaining = options.count

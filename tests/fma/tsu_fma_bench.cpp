@@ -30,7 +30,7 @@ struct InFlight {
 
 const char* const category_names[] = {
     "uniform", "cluster", "spread", "cancel_addend", "cancel_products", "near_cancel", "binade_cancel",
-    "small_pair", "tie", "boundary_low", "boundary_high", "special", "directed"};
+    "small_pair", "tie", "boundary_low", "boundary_high", "special", "directed", "exact"};
 const unsigned category_count = sizeof(category_names) / sizeof(category_names[0]);
 
 bool read_vectors(const char* path, std::vector<Vector>& vectors) {
@@ -85,6 +85,7 @@ int main(int argc, char** argv) {
   unsigned long failed = 0;
   unsigned long category_failed[category_count] = {};
   unsigned long category_checked[category_count] = {};
+  unsigned long exact_checked[2] = {};
   unsigned long stall_cycles = 0;
   unsigned reported = 0;
 
@@ -159,8 +160,9 @@ int main(int argc, char** argv) {
 
     // registered outputs must hold through a stall
     const uint64_t outputs = (uint64_t(dut.out_result) << 32) | (uint64_t(dut.out_tag) << 16) |
-                             (uint64_t(dut.early_tag) << 8) | (dut.out_overflow << 5) | (dut.early_negative << 4) |
-                             (dut.early_zero << 3) | (dut.early_valid << 1) | dut.out_valid;
+                             (uint64_t(dut.early_tag) << 8) | (dut.out_exact << 6) | (dut.out_overflow << 5) |
+                             (dut.early_negative << 4) | (dut.early_zero << 3) | (dut.early_valid << 1) |
+                             dut.out_valid;
     if (!previous_advance && outputs != held_outputs) {
       report("hold during stall", nullptr, held_outputs, outputs);
     }
@@ -210,6 +212,12 @@ int main(int argc, char** argv) {
         report("overflow", &vector, vector.flags & 1, dut.out_overflow);
         good = false;
       }
+      const unsigned exact = (vector.flags >> 3) & 1;
+      exact_checked[exact]++;
+      if (dut.out_exact != exact) {
+        report("exact", &vector, exact, dut.out_exact);
+        good = false;
+      }
       if (dut.out_tag != op.tag) {
         report("tag", &vector, op.tag, dut.out_tag);
         good = false;
@@ -252,6 +260,7 @@ int main(int argc, char** argv) {
     std::printf("category %-16s %9lu checked %6lu failed\n", category_names[category], category_checked[category],
                 category_failed[category]);
   }
+  std::printf("exact results %lu, inexact %lu\n", exact_checked[1], exact_checked[0]);
   std::printf("%lu cycles, %lu stalled\n", cycles, stall_cycles);
   std::printf("%lu passed, %lu failed\n", passed, failed);
   dut.final();

@@ -20,6 +20,7 @@ module tsu_fma_xcheck_tb;
   logic        out_valid;
   logic [31:0] out_result;
   logic        out_overflow;
+  logic        out_exact;
   logic [7:0]  out_tag;
 
   tsu_fma u_dut (.*);
@@ -32,7 +33,7 @@ module tsu_fma_xcheck_tb;
   logic [31:0] operand [MAX_VECTORS][5];
   logic [1:0]  mode [MAX_VECTORS];
   logic [31:0] expected_result [MAX_VECTORS];
-  logic [2:0]  expected_flags [MAX_VECTORS];
+  logic [3:0]  expected_flags [MAX_VECTORS];
   int          vector_count;
 
   initial begin
@@ -127,11 +128,11 @@ module tsu_fma_xcheck_tb;
         int index;
         index = queue.pop_front();
         if (out_result === expected_result[index] && out_overflow === expected_flags[index][0]
-            && out_tag === 8'(index)) begin
+            && out_exact === expected_flags[index][3] && out_tag === 8'(index)) begin
           passed++;
         end else begin
-          $error("vector %0d: expected %h/%b got %h/%b tag %h", index, expected_result[index],
-                 expected_flags[index][0], out_result, out_overflow, out_tag);
+          $error("vector %0d: expected %h/%b/%b got %h/%b/%b tag %h", index, expected_result[index],
+                 expected_flags[index][0], expected_flags[index][3], out_result, out_overflow, out_exact, out_tag);
           failed++;
         end
         retired++;
