@@ -85,6 +85,7 @@
       "+test=port_hold",
       "+test=burst",
       "+test=special",
+      "+test=sliver",
       "+test=every_tile",
       "+test=ring",
       "+test=reset_gclk",

@@ -8,7 +8,8 @@ first routed top called for (eight tiles, the two-row arrangement with a hub
 two sites wide, result pins over the tile, one broadcast copy for each pair
 of tiles, and the grid of M8 and M9), with cases L1 to L5. A fourth review
 took the crossbar in bit slices with unbuffered result wires and repeaters,
-with cases M1 to M6. Every finding below changed the plan or the
+with cases M1 to M6. A fifth review took the winding rule for thin
+triangles, with cases W1 to W7. Every finding below changed the plan or the
 specification or is listed as open with its reason, and each names the test
 or run that covers it. A run named
 ``+test=NAME`` is a run of the top-level testbench.
@@ -249,3 +250,62 @@ or run that covers it. A run named
        by clock-tree leaf.
      - sign-off slack (output setup) of run top-7; the hold cell count in
        the run record
+   * - W1
+     - A front-facing sliver (v0 and v2 on one eye ray, v1 7 pixels away)
+       took the back-facing winding from the sign of the determinant
+       operation, whose exact value is formed from rounded c coefficients
+       and p: -1.32e-6 against the vertices' +4.94e-7. Every edge was
+       negated and most of its pixels were lost, and cull mode 1 culled it.
+     - high
+     - The winding is taken from the determinant only where a bound on the
+       rounding errors of c0, c1, c2 and p, or their exactness, shows that
+       its sign is the vertices'; otherwise the triangle is box-only (all
+       coefficients +0, covered over its box) and never culled by winding.
+     - ``+test=sliver`` (the case under cull modes 0 and 1, and the
+       promise checked at every pixel the exact triangle touches); model
+       tests of the bound against exact determinants
+   * - W2
+     - With vertices of very different scale, a0 and b0 flushed to zero
+       while c0 stayed negative, so a triangle with a certain winding lost
+       every pixel.
+     - medium
+     - A triangle with a flushed coefficient is box-only, whatever its
+       winding.
+     - vector sets ``special`` and ``sliver``
+   * - W3
+     - Collinear and nearly collinear triangles are delivered over their
+       whole box, and a triangle of a plane through the eye that crosses
+       w = 0 over the whole scissor, where the same segment with a repeated
+       vertex is retired.
+     - medium
+     - A determinant computed exactly from exact c0, c1, c2 and p that is
+       zero gives zero area. Open for the others: a slab around one edge
+       would need its width derived and two more operations in the
+       schedule, and the specification states the over-coverage.
+     - vector set ``special``
+   * - W4
+     - Cull mode 3 delivered triangles whose winding is uncertain.
+     - medium
+     - Mode 3 culls every triangle.
+     - vector set ``special``
+   * - W5
+     - A dilation computed with the wrong sign overflowed and killed a
+       sliver whose dilations are discarded.
+     - low
+     - The overflow of a box-only triangle's dilations is not used.
+     - vector set ``special``
+   * - W6
+     - The rounding of a, b and c left out a pixel whose square only
+       shares an edge with the triangle (4,668 of 40,000 such edges at
+       w = 1), by about 10^-7 pixel.
+     - low
+     - The specification derives a margin of 2^-22 in normalized units for
+       the half-pixel registers, and the integration notes ask for it.
+     - the derivation in *Boiro-TSU specification*, *Winding and dilation*
+   * - W7
+     - A scan converter could not tell a box-only result from a
+       front-facing one, and such a result can carry a zero determinant.
+     - low
+     - The interface defines the box-only record by its nine zero
+       coefficients.
+     - *Boiro-TSU interface*, *Result ports*

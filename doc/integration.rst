@@ -35,7 +35,9 @@ Configuration sequence
 ----------------------
 
 1. Write the ten tile registers with the same values in every tile, with
-   broadcast writes (node 15) or with the same writes to each tile.
+   broadcast writes (node 15) or with the same writes to each tile. Give
+   ``half_pixel_x`` and ``half_pixel_y`` at least 2^-22 above half a pixel in
+   normalized units, so that every pixel that touches a triangle is covered.
 2. Write the commit register.
 3. Read the status register until ``pending`` reads 0, then check that
    ``write_dropped`` is 0 and ``config_valid`` is 1.

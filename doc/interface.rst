@@ -69,6 +69,13 @@ for port K in the cycle before it crosses, and only when the stored results,
 the one crossing and the new one fit in those three places, so no result is
 lost or repeated at any pattern of ``sconvK_ready``.
 
+The record's fields are set out in the specification under *Data formats*.
+A drawn record whose nine coefficients are all +0 is box-only (specification,
+*Winding and dilation*): its winding is uncertain or a coefficient flushed,
+and every pixel of its box is covered. Its ``back_facing`` flag is set only
+when its winding is certain and back-facing. The determinant of any drawn
+record can be zero, where it underflows or where the winding is uncertain.
+
 Which results reach which port, and in which order, is set out in the
 specification under *Ordering and delivery*. Results of different ports are
 not ordered against each other. With every port ready and triangles offered
@@ -105,7 +112,8 @@ writes to an unused register, have no effect.
    1            viewport_scale_y    binary32
    2            viewport_offset_x   binary32, pixel position of the viewport centre
    3            viewport_offset_y   binary32
-   4            half_pixel_x        binary32, half a pixel in normalized units
+   4            half_pixel_x        binary32, half a pixel in normalized units and the
+                                    margin of the specification's *Winding and dilation*
    5            half_pixel_y        binary32
    6            scissor_x           [15:0] xmin, [31:16] xmax, inclusive pixel indices
    7            scissor_y           [15:0] ymin, [31:16] ymax

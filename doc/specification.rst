@@ -60,9 +60,10 @@ an IEEE-754 binary32 value.
    1    overflow        no input was, but an operation gave an infinity
    2    rejected        the three vertices share an outside clip code bit
    3    culled          the winding is culled by ``cull_mode``
-   4    zero_area       the rounded determinant is zero
+   4    zero_area       two vertices are equal, or D is computed exactly
+                        as zero (see Winding)
    5    empty_box       the clamped box holds no pixel
-   6    back_facing     the determinant is negative
+   6    back_facing     the winding is certain and back-facing
    7    guard           some vertex has w at or below zero
    ===  ==============  ===================================================
 
@@ -138,17 +139,53 @@ operations from the rounded c coefficients:
    p   = nearest(w2*c2)
    det = nearest(w0*c0 + w1*c1 + p)
 
-The triangle has zero area when ``det`` is zero after rounding (either sign).
-It is back-facing when the exact value of the second operation is negative.
+Winding
+~~~~~~~
+
+The determinant of the vertices is ``D = w0*C0 + w1*C1 + w2*C2``, where C_i
+is the exact value that c_i rounds. The exact value V of the second
+determinant operation differs from D by the rounding errors of c0, c1, c2
+and p, and for a thin triangle the products w_i*c_i can cancel to less than
+those errors, so that V and D differ in sign. The winding is therefore taken
+from V only where it is known to have the sign of D.
+
+An operation's result is exact when it equals the exact value, and flushed
+when it is zero while the exact value is not. When c0, c1, c2 and p are
+exact, V equals D. Otherwise a bound on their errors decides. For a binary32
+value v that is not zero, e(v) is its unbiased exponent (v = ±m * 2^e(v) with
+1 <= m < 2), and e(v) = -102 for a zero of either sign. With
+
+.. code-block:: text
+
+   t_i = e(w_i) + e(c_i) - 23    for each i whose w_i is not zero
+   t_3 = e(p) - 24
+
+and T the largest of these, the winding is certain when c0, c1, c2 and p are
+exact and V is not zero, or when ``det`` is not zero and e(det) >= T + 3. A
+triangle with a certain winding is front-facing when V is positive and
+back-facing when it is negative. Otherwise its winding is uncertain.
+
+The bound follows from one rounding per operation. A nonzero c_i lies within
+half a unit in its last place, 2^(e(c_i) - 24), of C_i, and |w_i| <
+2^(e(w_i) + 1), so |w_i*(C_i - c_i)| < 2^t_i. A c_i of zero stands for an
+exact value below 2^-126 in magnitude, which e = -102 gives as 2^(-102 - 24).
+In the same way |w2*c2 - p| <= 2^t_3. D - V is the sum of these four
+errors, so |D - V| < 2^(T + 2). When e(det) >= T + 3, rounding to nearest
+leaves |V| >= 2^e(det) * (1 - 2^-24) > 2^(T + 2), so D is not zero and has the
+sign of V, which is the sign of ``det``.
+
+A triangle has zero area when two of its vertices have equal x, y and w,
+compared as values after the flush (so +0 equals -0), or when c0, c1, c2 and
+p are exact and V is zero. D is zero exactly in both cases.
 
 Winding and dilation
 ~~~~~~~~~~~~~~~~~~~~
 
-The edge functions are positive inside the triangle only when the
-determinant is positive. For a back-facing triangle the sign bits of every
-a, b and c are inverted before dilation, so the delivered edge functions are
-non-negative inside for either winding. The determinant is delivered as
-computed, with its sign.
+The edge functions are positive inside the triangle only when D is
+positive. For a back-facing triangle the sign bits of every a, b and c are
+inverted before dilation, so the delivered edge functions are non-negative
+inside for either winding. The determinant is delivered as computed, with
+its sign.
 
 Each edge constant is then dilated by the half-pixel size (``half_pixel_x``,
 ``half_pixel_y``, in normalized device units) and rounded upward, so that the
@@ -158,18 +195,37 @@ dilated edge lies outside the exact one:
 
    c_i' = upward(|a_i|*half_pixel_x + |b_i|*half_pixel_y + c_i)
 
-where a_i, b_i and c_i are the values after the winding step. A pixel
-square that touches the triangle then has E_i' >= 0 for every edge at its
-centre.
+where a_i, b_i and c_i are the values after the winding step. Let hx and hy
+be half a pixel in normalized units (the reciprocals of twice the viewport
+scales, at most 1/2). When ``half_pixel_x`` >= hx + 2^-22 and
+``half_pixel_y`` >= hy + 2^-22, a pixel inside the viewport whose square
+touches the triangle has E_i' >= 0 for every edge at its centre. The margin
+covers the rounding of a_i, b_i and c_i, at most 2^-24 of each. At a pixel
+centre (X, Y) with |X|, |Y| <= 1 next to the dilated edge, |c_i| is at most
+|a_i|*(1 + hx) + |b_i|*(1 + hy), so that rounding moves E_i' by at most
+2^-24 * (|a_i|*(2 + hx) + |b_i|*(2 + hy)). The margin adds 2^-22 * (|a_i| +
+|b_i|), which covers that and the rounding of |a_i| and |b_i| in the
+dilation. With exactly half a pixel in both registers, a pixel whose square
+only meets the triangle's boundary can be left out, by up to about 2^-22
+normalized units.
+
+A box-only triangle is one whose winding is uncertain or one of whose nine
+coefficients is flushed. It is delivered with every a_i, b_i and c_i' set to
++0, so each of its edge functions is zero at every point, and its box alone
+bounds the pixels that it covers. The box holds every pixel that the
+triangle touches (see Bounding box), so its coverage is conservative
+whatever the sign of D. Its dilations are still issued, with the sign of V,
+but their results and their overflow are not used. A flushed coefficient
+moves its edge by up to 2^-126 per normalized unit, which no dilation
+covers.
 
 Culling
 ~~~~~~~
 
-``cull_mode`` 0 culls nothing, 1 culls back-facing triangles, 2 culls
-triangles whose rounded determinant is positive and 3 culls both. The sign
-bit of the rounded determinant equals the sign of the exact value, so
-either can decide back-facing. A zero-area triangle
-is never drawn, whatever the mode.
+Bit 0 of ``cull_mode`` culls back-facing triangles and bit 1 front-facing
+ones. A triangle whose winding is uncertain has neither, so 1 and 2 never
+cull it, and 3 culls every triangle. A zero-area triangle is never drawn,
+whatever the mode.
 
 Bounding box
 ~~~~~~~~~~~~
@@ -246,7 +302,8 @@ The tests apply in this order, and the first that holds decides.
 1. Killed (an input is a NaN or an infinity): delivered on port 0 only, with
    flag 0.
 2. Rejected: retired without delivery.
-3. Overflow (any of the fourteen operations overflows): delivered on port 0
+3. Overflow (any of the eleven operations before the dilations overflows,
+   or a dilation of a triangle that is not box-only): delivered on port 0
    only, with flag 1.
 4. Zero area, culled or empty box: retired without delivery.
 5. Otherwise the result is delivered to every port in its mask.
@@ -256,13 +313,17 @@ determinant, the empty box xmin = ymin = 0xFFFF, xmax = ymax = 0, and flag 0
 or flag 1 alone. A retired result is never visible, and its record is not
 specified.
 
-A triangle whose rounded determinant is not zero is drawn even when its
-exact area is zero. With a repeated vertex and rounded c coefficients, p can
-carry a rounding error that leaves a determinant of about 2^-26 relative,
-and such a triangle is delivered as a sliver one or two pixels wide, or culled
-by the winding that the rounding error gives it. The workload vector set
-holds 34 such triangles. Coverage stays conservative, since the delivered
-edge functions still contain the exact degenerate triangle.
+A triangle whose D is zero but not computed exactly (three distinct vertices
+on one line, in general) has an uncertain winding and is delivered over its
+whole box, and so is a triangle so thin that |det| falls below 2^(T + 3),
+at most 2^-20 of the largest of |w0*c0|, |w1*c1| and |p| when c0, c1 and p
+are not zero, unless c0, c1, c2 and p are exact. For such a triangle with a
+vertex at or behind w = 0 the box is the whole scissor, so a plane that passes
+through the eye gives each of its triangles that crosses w = 0 and is not
+computed exactly the whole scissor. Coverage is
+conservative for every triangle that is drawn, and the only coverage beyond
+the dilation and the box's two-pixel margin is the box of a box-only
+triangle.
 
 Tile operation
 --------------

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 from fractions import Fraction
 from pathlib import Path
 
-from tsu_fp32 import fma2
+from tsu_fp32 import fma2, fma2_exact, has_special
 
 
 # tile count from the RTL package, so that model and RTL never disagree
@@ -62,6 +62,16 @@ def flush(bits):
 
 def is_finite(bits):
     return exponent_field(bits) != 255
+
+
+# unbiased exponent of a flushed value, with a zero standing in as 2^-102
+ZERO_EXPONENT = -102
+
+
+def exponent(bits):
+    if exponent_field(bits) == 0:
+        return ZERO_EXPONENT
+    return exponent_field(bits) - 127
 
 
 def to_fraction(bits):
@@ -230,6 +240,9 @@ class Operation:
     round_up: bool
     bits: int
     overflow: bool
+    value: Fraction = None
+    exact: bool = False
+    flushed: bool = False
 
 
 @dataclass
@@ -242,6 +255,9 @@ class Result:
     operations: list = field(default_factory=list)
     box: tuple = ()
     back_facing: bool = False
+    certain: bool = False
+    exact: bool = False
+    box_only: bool = False
 
 
 def clip_code(x, y, z, w):
@@ -264,6 +280,29 @@ def clip_code(x, y, z, w):
 EDGE_PAIRS = ((1, 2), (2, 0), (0, 1))
 
 
+# t_i for each nonzero w_i (None where w_i is zero), then t_3 from p
+def winding_terms(w, c, p):
+    terms = [exponent(w[i]) + exponent(c[i]) - 23 if w[i] & MAGNITUDE else None for i in range(3)]
+    return terms + [exponent(p) - 24]
+
+
+def winding_bound(w, c, p):
+    return max(term for term in winding_terms(w, c, p) if term is not None)
+
+
+def winding_certain(w, c, p, determinant):
+    return (determinant & MAGNITUDE) != 0 and exponent(determinant) >= winding_bound(w, c, p) + 3
+
+
+COEFFICIENTS = ("a0", "b0", "c0", "a1", "b1", "c1", "a2", "b2", "c2")
+FIRST_OPERATIONS = ("c2", "c0", "c1", "p", "a0", "b0", "a1", "b1", "a2", "det", "b2")
+
+
+def repeated_vertex(values):
+    return any(values[j][0] == values[k][0] and values[j][1] == values[k][1] and values[j][3] == values[k][3]
+               for j, k in EDGE_PAIRS)
+
+
 def evaluate(registers, triangle):
     check_config(registers)
     tag = triangle_tag(triangle)
@@ -282,7 +321,12 @@ def evaluate(registers, triangle):
 
     def issue(name, a, b, c, d, e, negate, round_up):
         bits, overflow = fma2(a, b, c, d, e, negate, round_up)
-        operations.append(Operation(name, (a, b, c, d, e), negate, round_up, bits, overflow))
+        operation = Operation(name, (a, b, c, d, e), negate, round_up, bits, overflow)
+        if not has_special(a, b, c, d, e):
+            operation.value = fma2_exact(a, b, c, d, e, negate)
+            operation.exact = not overflow and to_fraction(bits) == operation.value
+            operation.flushed = (bits & MAGNITUDE) == 0 and operation.value != 0
+        operations.append(operation)
         return bits
 
     x = [vertex[0] for vertex in vertices]
@@ -307,8 +351,14 @@ def evaluate(registers, triangle):
 
     # winding and dilation
     # the sign bit of a nearest result is the sign of the exact value, zero gives +0
-    back_facing = bool(determinant & SIGN)
-    if back_facing:
+    named = {operation.name: operation for operation in operations}
+    exact = all(named[name].exact for name in ("c0", "c1", "c2", "p"))
+    certain = (exact and named["det"].value != 0) or winding_certain(w, c, p, determinant)
+    box_only = not certain or any(named[name].flushed for name in COEFFICIENTS)
+    negative = bool(determinant & SIGN)
+    back_facing = certain and negative
+    front_facing = certain and not negative
+    if negative:
         a = [bits ^ SIGN for bits in a]
         b = [bits ^ SIGN for bits in b]
         c = [bits ^ SIGN for bits in c]
@@ -316,7 +366,14 @@ def evaluate(registers, triangle):
     for i in range(3):
         dilated[i] = issue(f"c{i}'", a[i] & MAGNITUDE, registers[HALF_PIXEL_X],
                            b[i] & MAGNITUDE, registers[HALF_PIXEL_Y], c[i], False, True)
-    overflow = any(operation.overflow for operation in operations)
+    overflow = any(named[name].overflow for name in FIRST_OPERATIONS) or \
+        (not box_only and any(operation.overflow for operation in operations))
+
+    # the dilations run with the sign of det either way, but a box-only triangle delivers no edges
+    if box_only:
+        a = [0] * 3
+        b = [0] * 3
+        dilated = [0] * 3
 
     # bounding box
     scissor = (registers[SCISSOR_X] & 0xFFFF, registers[SCISSOR_Y] & 0xFFFF,
@@ -332,10 +389,9 @@ def evaluate(registers, triangle):
     empty = box[0] > box[2] or box[1] > box[3]
 
     # culling
-    zero_area = (determinant & MAGNITUDE) == 0
-    front_facing = not back_facing and not zero_area
+    zero_area = repeated_vertex(values) or (exact and named["det"].value == 0)
     cull_mode = registers[CULL_MODE] & 3
-    culled = bool((cull_mode & 1 and back_facing) or (cull_mode & 2 and front_facing))
+    culled = cull_mode == 3 or bool((cull_mode & 1 and back_facing) or (cull_mode & 2 and front_facing))
 
     flags = 0
     for condition, flag in ((overflow, FLAG_OVERFLOW), (rejected, FLAG_REJECTED), (culled, FLAG_CULLED),
@@ -347,7 +403,7 @@ def evaluate(registers, triangle):
     for i in range(3):
         coefficients += [a[i], b[i], dilated[i]]
     record = pack_record(coefficients, determinant, box, tag, flags)
-    result = Result("drawn", 0, record, flags, codes, operations, box, back_facing)
+    result = Result("drawn", 0, record, flags, codes, operations, box, back_facing, certain, exact, box_only)
 
     # outcome
     if rejected:

@@ -7,6 +7,8 @@ module tsu_tb;
   localparam int MAX_TRIANGLES = 8192;
   localparam int MAX_CONFIGS = 64;
   localparam int MAX_RING_STEPS = 1024;
+  localparam int MAX_PIXELS = 16384;
+  localparam int PIXEL_WIDTH = 48;
   localparam int CONFIG_REGISTERS = 10;
   localparam int CONFIG_WIDTH = 32 * CONFIG_REGISTERS;
   localparam int EXPECTED_WIDTH = NUM_PORTS + RESULT_WIDTH;
@@ -159,6 +161,14 @@ module tsu_tb;
   int triangle_count = 0;
   int config_count = 0;
   int probes [$];
+
+  // pixels that each triangle of the set touches, for the edge check at their centres
+  logic [PIXEL_WIDTH+3:0] pixel_words [MAX_PIXELS];
+  int pixel_first [MAX_TRIANGLES];
+  int pixel_total [MAX_TRIANGLES];
+  bit check_pixels = 1'b0;
+  int pixels_checked = 0;
+  int records_checked = 0;
 
   // configuration as the bench knows it; ROTATED added to an index turns every interleave port field by one
   int config_active = -1;
@@ -372,6 +382,50 @@ module tsu_tb;
     $display("set %s: %0d triangles, %0d configurations", name, triangle_count, config_count);
   endtask
 
+  // a pixel line holds the triangle's line index in [47:32], px in [31:16] and py in [15:0]
+  task automatic load_pixels();
+    int count;
+    require_file(case_file("pixels"));
+    for (int n = 0; n < MAX_PIXELS; n++) begin
+      pixel_words[n] = {1'b1, {(PIXEL_WIDTH+3){1'b0}}};
+    end
+    $readmemh(case_file("pixels"), pixel_words);
+    for (int i = 0; i < triangle_count; i++) begin
+      pixel_total[i] = 0;
+    end
+    count = 0;
+    while (count < MAX_PIXELS && pixel_words[count][PIXEL_WIDTH+3] === 1'b0) begin
+      count++;
+    end
+    if (count == MAX_PIXELS) begin
+      finish_fail($sformatf("set %s: more than %0d pixel lines", set_name, MAX_PIXELS - 1));
+      return;
+    end
+    for (int n = 0; n < count; n++) begin
+      int i;
+      if ($isunknown(pixel_words[n])) begin
+        finish_fail($sformatf("set %s: pixel line %0d unreadable", set_name, n));
+        return;
+      end
+      i = int'(pixel_words[n][47:32]);
+      if (i >= triangle_count || (n > 0 && i < int'(pixel_words[n-1][47:32]))) begin
+        finish_fail($sformatf("set %s: pixel line %0d names line %0d out of order or range", set_name, n, i));
+        return;
+      end
+      if (pixel_total[i] == 0) begin
+        pixel_first[i] = n;
+      end
+      pixel_total[i]++;
+    end
+    for (int i = 0; i < triangle_count; i++) begin
+      if (pixel_total[i] == 0) begin
+        finish_fail($sformatf("set %s: no touched pixel given for line %0d", set_name, i));
+        return;
+      end
+    end
+    $display("set %s: %0d touched pixels", set_name, count);
+  endtask
+
   function automatic string describe(logic [RESULT_WIDTH-1:0] got, logic [RESULT_WIDTH-1:0] want);
     string names [16] = '{"a0", "b0", "c0", "a1", "b1", "c1", "a2", "b2", "c2", "det",
                           "xmin", "ymin", "xmax", "ymax", "tag", "flags"};
@@ -525,6 +579,68 @@ module tsu_tb;
   endfunction
 
   // result ports
+
+  // a zero exponent field reads as zero, as the block flushes it
+  function automatic real binary32_real(logic [31:0] bits);
+    if (bits[30:23] == 8'd0) begin
+      return 0.0;
+    end
+    return $bitstoreal({bits[31], 11'(int'(bits[30:23]) + 896), bits[22:0], 29'd0});
+  endfunction
+
+  // every delivered edge function must be >= 0 at the centre of every pixel that the exact triangle touches
+  function automatic void check_coverage(int k, expectation_t expectation, logic [RESULT_WIDTH-1:0] got);
+    int i;
+    int c;
+    int misses;
+    real scale_x;
+    real scale_y;
+    real offset_x;
+    real offset_y;
+    string first;
+    i = expectation.triangle;
+    c = config_of(i);
+    scale_x = binary32_real(config_register(c, REG_SCALE_X));
+    scale_y = binary32_real(config_register(c, REG_SCALE_Y));
+    offset_x = binary32_real(config_register(c, REG_OFFSET_X));
+    offset_y = binary32_real(config_register(c, REG_OFFSET_Y));
+    for (int f = 0; f < 9; f++) begin
+      if (got[32*f+23 +: 8] == 8'hFF) begin
+        error($sformatf("port %0d, accepted triangle %0d (line %0d of %s): delivered edge field %0d is %h, not finite",
+                        k, expectation.accepted, i, set_name, f, got[32*f +: 32]));
+        return;
+      end
+    end
+    misses = 0;
+    for (int n = pixel_first[i]; n < pixel_first[i] + pixel_total[i]; n++) begin
+      int px;
+      int py;
+      real x;
+      real y;
+      px = int'(pixel_words[n][31:16]);
+      py = int'(pixel_words[n][15:0]);
+      x = (real'(px) + 0.5 - offset_x) / scale_x;
+      y = (real'(py) + 0.5 - offset_y) / scale_y;
+      for (int e = 0; e < 3; e++) begin
+        real value;
+        value = binary32_real(got[96*e +: 32]) * x + binary32_real(got[96*e+32 +: 32]) * y
+                + binary32_real(got[96*e+64 +: 32]);
+        if (!(value >= 0.0)) begin
+          if (misses == 0) begin
+            first = $sformatf("edge %0d is %g at the centre of pixel (%0d, %0d)", e, value, px, py);
+          end
+          misses++;
+        end
+      end
+      pixels_checked++;
+    end
+    records_checked++;
+    if (misses > 0) begin
+      error($sformatf("port %0d, accepted triangle %0d (line %0d of %s): %s, which the triangle touches (%0d negative of %0d values)",
+                      k, expectation.accepted, i, set_name, first, misses, 3 * pixel_total[i]));
+    end
+  endfunction
+
   function automatic void deliver(int k);
     logic [RESULT_WIDTH-1:0] got;
     got = sconv_data[k];
@@ -540,6 +656,9 @@ module tsu_tb;
       present = presence(expectation);
       if (present == 0) begin
         continue;
+      end
+      if (check_pixels && (present > 0 || got === record_of(expectation.triangle))) begin
+        check_coverage(k, expectation, got);
       end
       if (got === record_of(expectation.triangle)) begin
         if (present < 0) begin
@@ -1297,6 +1416,22 @@ module tsu_tb;
     drain(3000);
   endtask
 
+  // thin slivers, each record bit for bit and each touched pixel inside the delivered edges
+  task automatic test_sliver();
+    load_set("sliver");
+    load_pixels();
+    watchdog_ns = 8000.0;
+    start_up();
+    set_ready(READY_ON);
+    check_pixels = 1'b1;
+    run_groups(0, triangle_count, 2000);
+    drain(3000);
+    $display("sliver: edges checked at %0d pixel centres over %0d deliveries", pixels_checked, records_checked);
+    if (records_checked == 0) begin
+      error("sliver: no delivered record reached the edge check");
+    end
+  endtask
+
   // round robin takes NUM_TILES copies in a row to NUM_TILES tiles, and one acceptance every third
   // cycle brings each copy to an idle tile and an idle port
   task automatic test_every_tile();
@@ -1905,6 +2040,7 @@ module tsu_tb;
       "port_hold": test_port_hold();
       "burst": test_burst();
       "special": test_special();
+      "sliver": test_sliver();
       "every_tile": test_every_tile();
       "ring": test_ring();
       "reset_gclk": test_reset_gclk();

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import tsu_model as model  # noqa: E402
 
-SETS = ("workload", "random", "special", "burst", "ring", "reciprocal")
+SETS = ("workload", "random", "special", "burst", "sliver", "ring", "reciprocal")
 
 QUIET_NAN = 0x7FC00000
 SIGNALING_NAN = 0x7F800001
@@ -33,6 +33,12 @@ def bits(value):
 
 def power(exponent, negative=False):
     return ((exponent + 127) << 23) | (negative << 31)
+
+
+def exact_bits(value):
+    pattern = bits(float(value))
+    assert model.to_fraction(pattern) == value, value
+    return pattern
 
 
 def scaled(significand, exponent):
@@ -59,6 +65,77 @@ def is_tie(value):
 
 def operation(result, name):
     return next(op for op in result.operations if op.name == name)
+
+
+# winding bound of an evaluated triangle, from w, c, p and det as the fused unit saw them
+
+def winding_inputs(result):
+    det = operation(result, "det")
+    p = operation(result, "p")
+    w = [det.inputs[0], det.inputs[2], p.inputs[0]]
+    return w, [operation(result, f"c{i}").bits for i in range(3)], p.bits, det.bits
+
+
+def winding_terms(result):
+    return model.winding_terms(*winding_inputs(result)[:3])
+
+
+def winding_margin(result):
+    """e(det) - T, or None for a zero det"""
+    w, c, p, det = winding_inputs(result)
+    if det & model.MAGNITUDE == 0:
+        return None
+    return model.exponent(det) - model.winding_bound(w, c, p)
+
+
+def largest_terms(result):
+    terms = winding_terms(result)
+    bound = max(term for term in terms if term is not None)
+    return [index for index, term in enumerate(terms) if term == bound]
+
+
+def exact_determinant(triangle):
+    vertices = [[model.to_fraction(model.vertex_field(triangle, i, k)) for k in (0, 1, 3)] for i in range(3)]
+    total = Fraction(0)
+    for i, (j, k) in enumerate(model.EDGE_PAIRS):
+        x_j, y_j, _ = vertices[j]
+        x_k, y_k, _ = vertices[k]
+        total += vertices[i][2] * (x_j * y_k - y_j * x_k)
+    return total
+
+
+def sign(value):
+    return (value > 0) - (value < 0)
+
+
+def det_sign(result):
+    det = operation(result, "det").bits
+    if det & model.MAGNITUDE == 0:
+        return 0
+    return -1 if det & model.SIGN else 1
+
+
+def coefficients_zero(result):
+    return result.record & ((1 << 288) - 1) == 0
+
+
+def uncertain(result):
+    return result.outcome == "drawn" and not result.certain and result.box_only and coefficients_zero(result) \
+        and not result.flags & model.FLAG_BACK_FACING
+
+
+def certain(winding, outcome="drawn"):
+    """a certain winding of the given sign (1 front, -1 back) that keeps its edges"""
+    return lambda result: result.outcome == outcome and result.certain and not result.box_only \
+        and result.back_facing == (winding < 0) and (outcome != "drawn" or not coefficients_zero(result))
+
+
+def flushed_names(result):
+    return [name for name in model.COEFFICIENTS if operation(result, name).flushed]
+
+
+def inexact_names(result):
+    return [name for name in ("c0", "c1", "c2", "p") if not operation(result, name).exact]
 
 
 # configurations
@@ -309,6 +386,8 @@ def special_set(rng):
     cases = CaseSet("special")
     base = viewport(1024, 768)
     big = viewport(4096, 4096)
+    one = power(0)
+    half = power(-1)
 
     def at(registers, points, label, expect=None, ws=(1.0, 1.0, 1.0), zs=(0.5, 0.5, 0.5)):
         return cases.add(registers, screen_triangle(registers, points, 0, ws, zs), label, expect)
@@ -359,32 +438,375 @@ def special_set(rng):
     cases.add(base, model.make_triangle([[bits(0.1), bits(0.1), bits(-0.5), bits(-1.0)]] * 3),
               "w < 0 in every vertex", outcome_is("rejected"))
 
-    # zero area
+    # zero area from two vertices equal in x, y and w after the flush, whatever det gives
     p0, p1, p2 = front_bits
     # with w1 = 1.25, det is the rounding residue of p and is not zero
-    result = cases.add(base, model.make_triangle([p0, p1, p1]), "v2 repeats v1, det is a rounding residue",
-                       lambda r: r.outcome == "drawn" and r.back_facing)
+    result = cases.add(base, model.make_triangle([p0, p1, p1]), "zero area, v2 repeats v1, det a rounding residue",
+                       outcome_is("zero_area"))
     assert exact_value(operation(result, "det")) != 0
     for label, vertices in (("v1 repeats v0", [p0, p0, p2]), ("v2 repeats v0", [p0, p1, p0]),
-                            ("one point", [p1, p1, p1]),
-                            ("v2 = 2 * v0", [p0, p1, [bits(2 * model.to_fraction(x)) for x in p0]])):
+                            ("one point", [p1, p1, p1])):
         cases.add(base, model.make_triangle(vertices), f"zero area, {label}", outcome_is("zero_area"))
+
+    def loose_vertex():
+        w = rng.uniform(0.5, 4.0)
+        return [bits(rng.uniform(-0.9, 0.9) * w), bits(rng.uniform(-0.9, 0.9) * w), bits(0.5 * w), bits(w)]
+
+    # each pair repeated with only z changed and det left nonzero by rounding. v0 = v1 cancels det
+    # exactly, because c2 is then zero and w1*c1 is -w0*c0.
+    for j, k in model.EDGE_PAIRS:
+        trials = 0
+        while True:
+            trials += 1
+            assert trials < 10000, (j, k)
+            vertices = [loose_vertex() for _ in range(3)]
+            vertices[k] = list(vertices[j])
+            vertices[k][2] = bits(0.25 * model.to_fraction(vertices[j][3]))
+            triangle = model.make_triangle(vertices)
+            result = model.evaluate(base, triangle)
+            residue = operation(result, "det").bits & model.MAGNITUDE
+            if result.outcome == "zero_area" and (residue or (j, k) == (0, 1)):
+                assert exact_determinant(triangle) == 0
+                label = f"zero area, v{k} repeats v{j} but for z, det {operation(result, 'det').bits:08x}"
+                cases.add(base, triangle, label, outcome_is("zero_area"))
+                break
+
+    # pairs equal but for one ulp or the sign of x, y or w, which are not repeated
+    for j, k in model.EDGE_PAIRS:
+        for component, axis in ((0, "x"), (1, "y"), (3, "w")):
+            vertices = [loose_vertex() for _ in range(3)]
+            vertices[k] = list(vertices[j])
+            vertices[k][component] += 1
+            cases.add(base, model.make_triangle(vertices), f"v{k} is v{j} but for one ulp of {axis}",
+                      lambda r: r.outcome == "drawn" and not r.flags & model.FLAG_ZERO_AREA)
+    for (j, k), component, axis in ((model.EDGE_PAIRS[2], 0, "x"), (model.EDGE_PAIRS[0], 1, "y"),
+                                    (model.EDGE_PAIRS[1], 3, "w")):
+        vertices = [loose_vertex() for _ in range(3)]
+        vertices[k] = list(vertices[j])
+        vertices[k][component] ^= model.SIGN
+        cases.add(base, model.make_triangle(vertices), f"v{k} is v{j} but for the sign of {axis}",
+                  lambda r: r.outcome == "drawn" and not r.flags & model.FLAG_ZERO_AREA)
+
+    # signed zeros and denormals that the flush makes equal
+    for (j, k), component, axis, first, second in (
+            (model.EDGE_PAIRS[2], 0, "x", 0, NEGATIVE_ZERO), (model.EDGE_PAIRS[0], 1, "y", NEGATIVE_ZERO, 0),
+            (model.EDGE_PAIRS[1], 3, "w", 0, NEGATIVE_ZERO),
+            (model.EDGE_PAIRS[0], 0, "x", SMALL_DENORMAL, NEGATIVE_ZERO),
+            (model.EDGE_PAIRS[1], 1, "y", LARGE_NEGATIVE_DENORMAL, 0),
+            (model.EDGE_PAIRS[2], 3, "w", 0x00400000, 0x80000001)):
+        vertices = [loose_vertex() for _ in range(3)]
+        vertices[j][component] = first
+        vertices[k] = list(vertices[j])
+        vertices[k][component] = second
+        vertices[k][2] = bits(0.75 * model.to_fraction(vertices[j][3]))
+        label = f"zero area, v{j}.{axis} = {first:08x}, v{k}.{axis} = {second:08x}"
+        cases.add(base, model.make_triangle(vertices), label, outcome_is("zero_area"))
+
+    # D is zero without a repeated vertex. Rounding in c0, c1, c2 or p leaves the winding uncertain and
+    # the box is drawn, and where all four are exact V is D and the area is zero.
+    result = cases.add(base, model.make_triangle([p0, p1, [bits(2 * model.to_fraction(x)) for x in p0]]),
+                       "D zero, v2 = 2 * v0, c0 and c2 inexact", uncertain)
+    assert exact_determinant(model.make_triangle([p0, p1, [bits(2 * model.to_fraction(x)) for x in p0]])) == 0
+    assert exact_value(operation(result, "det")) == 0 and inexact_names(result) == ["c0", "c2"]
     collinear = [[-0.5, -0.25, 0.5, 1.0], [0.25, 0.125, 0.5, 1.0], [0.75, 0.375, 0.5, 1.0]]
-    cases.add(base, float_triangle(collinear, 0), "zero area, collinear", outcome_is("zero_area"))
+    cases.add(base, float_triangle(collinear, 0), "D zero, collinear, exact",
+              lambda r: r.outcome == "zero_area" and r.exact)
     homogeneous = [[0.25, 0.5, 0.5, 0.75], [0.5, -0.25, 0.5, 1.0], [0.75, 0.25, 1.0, 1.75]]
-    result = cases.add(base, float_triangle(homogeneous, 0), "zero area, v2 = v0 + v1, det cancels exactly",
-                       lambda r: r.outcome == "zero_area" and not r.back_facing)
+    result = cases.add(base, float_triangle(homogeneous, 0), "D zero, v2 = v0 + v1, det cancels exactly",
+                       lambda r: r.outcome == "zero_area" and r.exact)
     assert exact_value(operation(result, "det")) == 0 and operation(result, "p").bits != 0
+    through_centre = [[0xBF700000, 0xBF700000, half, one], [0x3F700000, 0x3F700000, half, one], [0, 0, half, one]]
+    short = [[bits(-0.75), bits(0.375), half, one], [bits(0.25), bits(-0.625), half, one],
+             [bits(-1.5), bits(0.75), one, power(1)]]
+    eye_plane = [[half, 0, half, one], [0, half, half, one], [half, power(0, True), power(-1, True), power(0, True)]]
+    for label, vertices in (("collinear through the centre", through_centre), ("v2 = 2 * v0", short),
+                            ("guard, on a plane through the eye", eye_plane)):
+        triangle = model.make_triangle(vertices)
+        assert exact_determinant(triangle) == 0
+        cases.add(base, triangle, f"D zero, {label}, exact: zero area",
+                  lambda r: r.outcome == "zero_area" and r.exact and not model.repeated_vertex(
+                      [[model.to_fraction(bits) for bits in vertex] for vertex in vertices]))
+    # v2 = -2 * v1 puts two vertices on one eye ray, one behind the eye, and c2 rounds
+    ray = [0.5, 0.3, 0.5, 1.0], [0.1, 0.7, 0.5, 0.9]
+    triangle = float_triangle([ray[0], ray[1], [-2 * value for value in ray[1]]], 0)
+    assert exact_determinant(triangle) == 0
+    result = cases.add(base, triangle, "D zero, guard, v2 = -2 * v1 on one eye ray, c2 inexact: the scissor box",
+                       lambda r: uncertain(r) and r.flags == model.FLAG_GUARD and r.mask == 0xF)
+    assert inexact_names(result)
 
     # cull modes with both windings
     for mode in range(4):
         registers = replace(base, cull=mode)
         at(registers, front, f"cull mode {mode}, front",
-           outcome_is("culled" if mode & 2 else "drawn"))
+           lambda r, mode=mode: r.certain and r.outcome == ("culled" if mode & 2 else "drawn"))
         at(registers, back, f"cull mode {mode}, back",
-           outcome_is("culled" if mode & 1 else "drawn"))
+           lambda r, mode=mode: r.certain and r.outcome == ("culled" if mode & 1 else "drawn"))
         cases.add(registers, float_triangle(review, 0), f"cull mode {mode}, review case clockwise",
-                  outcome_is("culled" if mode & 1 else "drawn"))
+                  lambda r, mode=mode: r.certain and r.outcome == ("culled" if mode & 1 else "drawn"))
+
+    # near-collinear triangles with e(det) exactly T + 3 or T + 2 and each term the largest. t_3 can only
+    # tie t_2 while w2 is not zero, because p rounds w2*c2.
+    def near_line():
+        ws = [math.ldexp(rng.uniform(1, 2), rng.randint(-3, 3)) for _ in range(3)]
+        ends = [(rng.uniform(-0.9, 0.9), rng.uniform(-0.9, 0.9)) for _ in range(2)]
+        t = rng.uniform(0.1, 0.9)
+        width = math.ldexp(rng.uniform(1, 2), -rng.randint(8, 40)) * rng.choice((1, -1))
+        dx, dy = ends[1][0] - ends[0][0], ends[1][1] - ends[0][1]
+        points = ends + [(ends[0][0] + t * dx - width * dy, ends[0][1] + t * dy + width * dx)]
+        rng.shuffle(points)
+        return float_triangle([[x * w, y * w, 0.5 * w, w] for (x, y), w in zip(points, ws)], 0)
+
+    wanted = {(largest, margin, winding) for largest in range(4) for margin, winding in ((3, 1), (3, -1), (2, 0))}
+    trials = 0
+    while wanted:
+        trials += 1
+        assert trials < 200000, sorted(wanted)
+        triangle = near_line()
+        result = model.evaluate(base, triangle)
+        if result.outcome != "drawn" or result.exact or winding_margin(result) not in (2, 3):
+            continue
+        largest = largest_terms(result)
+        if largest == [2, 3]:
+            largest = [3]
+        winding = det_sign(result) if winding_margin(result) == 3 else 0
+        key = (largest[0], winding_margin(result), winding)
+        if len(largest) != 1 or key not in wanted:
+            continue
+        wanted.remove(key)
+        if key[1] == 3:
+            assert sign(exact_determinant(triangle)) == winding
+        name = "t_3 tied with t_2" if key[0] == 3 else f"t_{key[0]}"
+        label = f"e(det) = T + {key[1]}, {name} largest, " + (
+            ("front" if winding > 0 else "back") if winding else "uncertain")
+        cases.add(base, triangle, label, certain(winding) if winding else uncertain)
+
+    # the bound decides only where c0, c1, c2 or p is inexact, and exact ones are certain at any margin
+    def add_winding(registers, vertices, label, margin, largest=None, exact=False):
+        result = cases.add(registers, model.make_triangle(vertices), label,
+                           lambda r: r.outcome == "drawn" and r.exact == exact and r.certain == (margin >= 3 or exact)
+                           and r.box_only != (margin >= 3 or exact))
+        assert winding_margin(result) == margin, (label, winding_margin(result))
+        if largest is not None:
+            assert largest_terms(result) == [largest], (label, winding_terms(result))
+        return result
+
+    def rotate(vertices, steps):
+        return vertices[-steps:] + vertices[:-steps] if steps else vertices
+
+    # a zero w_i leaves t_i out, which with e(0) = -102 and c_i = 2^124 would make these uncertain. Each
+    # exact triangle is certain anyway, and in its twin c_i rounds 2^124 - 1, so the bound decides.
+    edge_far = [[power(-62, True), 0, 0, 0], [power(62), 0, power(-1), power(0)], [0, power(62), power(-1), power(0)]]
+    edge_far_inexact = [edge_far[0], [power(62), power(0), half, one], [power(0), power(62), half, one]]
+    for steps in range(3):
+        for vertices, exact in ((rotate(edge_far, steps), True), (rotate(edge_far_inexact, steps), False)):
+            label = f"w{steps} zero and c{steps} = 2^124, its term left out, " + (
+                "exact" if exact else f"c{steps} inexact")
+            result = add_winding(base, vertices, label, 23, exact=exact)
+            assert model.exponent(operation(result, f"c{steps}").bits) == 124
+            assert exact or inexact_names(result) == [f"c{steps}"]
+            w, c, p, det = winding_inputs(result)
+            assert model.exponent(det) < model.ZERO_EXPONENT + 124 - 23 + 3
+
+    # a zero c_i counts as 2^-102, so w_i = 2^100 gives t_i = -25 and a det of 2^-23 or 2^-22 decides. These
+    # are exact and so certain, and a product of 2^-60 in the next c makes it inexact for the bound.
+    for steps in range(3):
+        for margin, y in ((2, power(-23)), (3, power(-22))):
+            for exact in (True, False):
+                vertices = [[0, y, power(99), power(100)], [0, 0, half, one], [one, 0, half, one]]
+                if not exact:
+                    vertices[0][0] = power(-30)
+                    vertices[2][1] = power(-30)
+                vertices = rotate(vertices, steps)
+                label = f"c{steps} zero, w{steps} = 2^100, e(det) = T + {margin}, " + (
+                    "exact" if exact else f"c{(steps + 1) % 3} inexact")
+                result = add_winding(base, vertices, label, margin, steps, exact)
+                assert operation(result, f"c{steps}").bits == 0
+                assert exact or inexact_names(result) == [f"c{(steps + 1) % 3}"]
+
+    # a zero p makes t_3 = -126 the largest term, with w2 zero or with w2*c2 below 2^-126 (p is -0, and
+    # inexact). With w2 zero the triangle is exact unless v1.y and v2.x put 2^-120 into c0.
+    for w2, name in ((0, "w2 zero"), (power(-60), "w2 = 2^-60, p = -0")):
+        for margin, y2 in ((3, power(-42)), (2, power(-43))):
+            for exact in ((True, False) if w2 == 0 else (False,)):
+                vertices = [[0, power(-41), power(-42), power(-40)], [power(-41), 0, power(-42), power(-40)],
+                            [0, y2, 0, w2]]
+                if w2 == 0 and not exact:
+                    vertices[1][1] = power(-60)
+                    vertices[2][0] = power(-60)
+                label = f"{name}, t_3 largest, e(det) = T + {margin}" + (
+                    ", exact" if exact else ", c0 inexact" if w2 == 0 else "")
+                result = add_winding(base, vertices, label, margin, 3, exact)
+                assert operation(result, "p").bits in (0, NEGATIVE_ZERO) and winding_terms(result)[3] == -126
+                assert exact or inexact_names(result) == (["c0"] if w2 == 0 else ["p"])
+
+    # det rounds to +0 or -0 from a V of 2^-130, with D not zero. p = w2*c2 is -2^-142, a denormal that
+    # flushes, so p is not exact.
+    det_zero = {}
+    for y2, name in ((power(-49), "+0"), (power(-49, True), "-0")):
+        vertices = [[0, power(-41), power(-42), power(-40)], [power(-41), 0, power(-42), power(-40)],
+                    [0, y2, 0, power(-60)]]
+        result = model.evaluate(base, model.make_triangle(vertices))
+        assert operation(result, "det").bits == (0 if name == "+0" else NEGATIVE_ZERO)
+        assert exact_value(operation(result, "det")) != 0 and exact_determinant(model.make_triangle(vertices)) != 0
+        assert inexact_names(result) == ["p"] and operation(result, "p").flushed
+        assert exact_value(operation(result, "p")) == -Fraction(2) ** -142
+        det_zero[name] = vertices
+
+    # uncertain in every cull mode, with det of either sign against the sign of D, and det of either zero.
+    # Modes 1 and 2 deliver them and 3 culls them.
+    opposed = {}
+    trials = 0
+    while len(opposed) < 2:
+        trials += 1
+        assert trials < 200000
+        triangle = near_line()
+        result = model.evaluate(base, triangle)
+        if result.outcome == "drawn" and not result.certain and det_sign(result) \
+                and det_sign(result) == -sign(exact_determinant(triangle)):
+            opposed.setdefault(det_sign(result), triangle)
+    for mode in range(4):
+        registers = replace(base, cull=mode)
+        expect = (lambda r: r.outcome == "culled" and not r.certain) if mode == 3 else uncertain
+        for winding, triangle in sorted(opposed.items()):
+            label = f"cull mode {mode}, uncertain, det {'+' if winding > 0 else '-'} against D"
+            cases.add(registers, triangle, label, expect)
+        for name, vertices in det_zero.items():
+            label = f"cull mode {mode}, uncertain, det {name} from V = 2^-130"
+            cases.add(registers, model.make_triangle(vertices), label, expect)
+
+    # certain only because c0, c1, c2 and p are exact, with det of 2^-20 below 2^(T + 3) = 2^-19. v2 is
+    # 2 * v0 but for y.
+    for winding in (1, -1):
+        vertices = [[one, 0, half, one], [0, one, half, one], [power(1), power(-20, winding > 0), one, power(1)]]
+        for mode in (0, 1, 2):
+            outcome = "culled" if mode & (1 if winding < 0 else 2) else "drawn"
+            result = cases.add(replace(base, cull=mode), model.make_triangle(vertices),
+                               f"cull mode {mode}, exact, det {'+' if winding > 0 else '-'}2^-20 below the bound",
+                               certain(winding, outcome))
+            assert result.exact and winding_margin(result) == 2
+
+        # each of c0, c1, c2 and p alone inexact, so the bound decides and leaves the winding uncertain
+        changes = {
+            "c0": lambda v: v[1].__setitem__(0, power(-40)),
+            "c1": lambda v: v[0].__setitem__(1, power(-50)),
+            "c2": lambda v: (v[0].__setitem__(0, bits(1 + 2.0 ** -23)), v[1].__setitem__(1, bits(1 + 2.0 ** -23))),
+            "p": lambda v: (v[1].__setitem__(1, bits(1 + 2.0 ** -23)), v[2].__setitem__(3, bits(2 + 2.0 ** -22))),
+        }
+        for name, change in changes.items():
+            changed = [list(vertex) for vertex in vertices]
+            change(changed)
+            result = cases.add(base, model.make_triangle(changed),
+                               f"exact but for {name}, det {'+' if winding > 0 else '-'} below the bound: uncertain",
+                               uncertain)
+            assert inexact_names(result) == [name] and winding_margin(result) < 3
+            assert exact_value(operation(result, "det")) != 0 and det_sign(result) == winding
+
+    # certain and exact while det flushes: V = w0*c0 = +-2^-130 gives det +0 or -0
+    for winding in (1, -1):
+        vertices = [[0, 0, 0, power(-70)], [power(-30, winding < 0), 0, half, one], [0, power(-30), half, one]]
+        result = cases.add(base, model.make_triangle(vertices),
+                           f"exact, det {'+0' if winding > 0 else '-0'} from V = {'' if winding > 0 else '-'}2^-130",
+                           certain(winding))
+        assert result.exact and operation(result, "det").flushed
+        assert operation(result, "det").bits == (0 if winding > 0 else NEGATIVE_ZERO)
+
+    # c_i is 2^-130, which a denormal holds exactly but the unit flushes, so c_i is neither exact nor kept.
+    # The other terms cancel, so V is zero while D is w_i*2^-130, and the box is drawn rather than retired.
+    for i, (j, k) in enumerate(model.EDGE_PAIRS):
+        vertices = [None] * 3
+        vertices[j] = [power(-65), 0, half, one]
+        vertices[k] = [0, power(-65), half, one]
+        vertices[i] = [one, power(0, True), half, one]
+        result = cases.add(base, model.make_triangle(vertices), f"c{i} exactly 2^-130, a denormal: flushed, inexact",
+                           uncertain)
+        assert inexact_names(result) == [f"c{i}"] and flushed_names(result) == [f"c{i}"]
+        assert exact_value(operation(result, f"c{i}")) == Fraction(2) ** -130
+        assert exact_value(operation(result, "det")) == 0 and exact_determinant(model.make_triangle(vertices)) != 0
+
+    # one flushed coefficient makes a certain triangle box-only. Each of the nine flushes in turn on the edge
+    # of two vertices near the eye, whose coordinates differ by a quarter of 2^-63.
+    s = Fraction(2) ** -63
+    edges = {
+        "a": ([4 * s, Fraction(3, 4) * s, s / 2, s], [4 * s, s, s / 2, s], [0, 2 ** 19, 2 ** 19, 2 ** 20]),
+        "b": ([s, 4 * s, s / 2, s], [Fraction(3, 4) * s, 4 * s, s / 2, s], [2 ** 19, 0, 2 ** 19, 2 ** 20]),
+        "c": ([s, Fraction(3, 4) * s, Fraction(1, 2), 1], [s, s, Fraction(1, 2), 1],
+              [Fraction(-1, 2), Fraction(1, 4), Fraction(1, 2), 1]),
+    }
+    for i, (j, k) in enumerate(model.EDGE_PAIRS):
+        for coefficient, (first, second, third) in edges.items():
+            vertices = [None] * 3
+            for index, vertex in ((j, first), (k, second), (i, third)):
+                vertices[index] = [exact_bits(value) for value in vertex]
+            result = cases.add(base, model.make_triangle(vertices),
+                               f"{coefficient}{i} flushed, certain front: box only",
+                               lambda r: r.outcome == "drawn" and r.certain and r.box_only and coefficients_zero(r)
+                               and not r.back_facing)
+            assert flushed_names(result) == [f"{coefficient}{i}"] and winding_margin(result) >= 3
+
+    # a0 and b0 both flushed, and the mirror image in x, which is back-facing
+    flush_example = [[0x49C00000, 0x49C00000, 0x49000000, 0x49800000],
+                     [0x1F800000, 0x20000000, 0x1F800000, 0x20000000],
+                     [0x20200000, 0x1F000000, 0x1F800000, 0x20000000]]
+    for winding in (1, -1):
+        vertices = [[vertex[0] ^ (model.SIGN if winding < 0 else 0)] + vertex[1:] for vertex in flush_example]
+        result = cases.add(base, model.make_triangle(vertices),
+                           f"a0 and b0 flushed, certain {'front' if winding > 0 else 'back'}: box only",
+                           lambda r, winding=winding: r.outcome == "drawn" and r.certain and r.box_only
+                           and coefficients_zero(r) and r.back_facing == (winding < 0))
+        assert flushed_names(result) == ["a0", "b0"]
+    cases.add(replace(base, cull=1), model.make_triangle(vertices), "a0 and b0 flushed, certain back, cull mode 1",
+              lambda r: r.outcome == "culled" and r.box_only)
+
+    # D zero exactly and a dilation that overflows, which a zero-area triangle does not use
+    wide = [[value * 64 for value in vertex] for vertex in collinear]
+    cases.add(replace(base, half_x=power(127), half_y=power(127)), float_triangle(wide, 0),
+              "D zero exactly, a dilation overflows unused: zero area",
+              lambda r: r.outcome == "zero_area" and r.exact and any(op.overflow for op in r.operations))
+
+    # at half_pixel 2^-10, c2' overflows. A box-only triangle is still delivered, a certain one is killed
+    fine_half = replace(base, half_x=power(-10), half_y=power(-10))
+    box_overflow = [[0xDF800000, 0, 0x5E000000, 0x5E800000], [0x5E4CCCCA, 0xDF7FFFFC, 0x5ECCCCCA, 0x5F4CCCCA],
+                    [0xBC4CCCCE, 0xBC7FFFFC, 0x3C066665, 0x3C866665]]
+    result = cases.add(fine_half, model.make_triangle(box_overflow), "uncertain, c2' overflows unused: box drawn",
+                       uncertain)
+    assert [op.name for op in result.operations if op.overflow] == ["c2'"]
+    largest_c2 = [[scaled(2 ** 24 - 1, 40), 0, half, one], [0, power(64), half, one], [0, 0, half, one]]
+    result = cases.add(fine_half, model.make_triangle(largest_c2), "certain front, c2 the largest finite value, c2' "
+                       "overflows: killed", outcome_is("overflow"))
+    assert [op.name for op in result.operations if op.overflow] == ["c2'"]
+    assert model.evaluate(replace(fine_half, half_x=0, half_y=0), model.make_triangle(largest_c2)).certain
+
+    # half-pixel sizes at which a dilation of an uncertain triangle overflows for one sign of its edge
+    # and not for the other. The dilations still run with the sign of det, but the triangle is box-only,
+    # so neither overflow is used and both are drawn.
+    found = {}
+    trials = 0
+    while len(found) < 2:
+        trials += 1
+        assert trials < 200000
+        triangle = near_line()
+        scaled_up = model.make_triangle([[bits(float(model.to_fraction(model.vertex_field(triangle, i, k))) *
+                                               (2.0 ** 62 if k < 2 else 1.0)) for k in range(4)] for i in range(3)])
+        result = model.evaluate(base, scaled_up)
+        if result.outcome != "drawn" or result.certain or not det_sign(result) or det_sign(result) in found:
+            continue
+        fields = [operation(result, f"{name}{i}").bits for i in range(3) for name in "abc"]
+        edge = max(range(3), key=lambda i: abs(model.to_fraction(fields[3 * i + 2])))
+        span = abs(model.to_fraction(fields[3 * edge])) + abs(model.to_fraction(fields[3 * edge + 1]))
+        size = bits(float(Fraction(2) ** 128 / span))
+        registers = replace(base, half_x=size, half_y=size)
+
+        def overflows(invert):
+            flip = model.SIGN if invert else 0
+            return any(model.fma2(fields[3 * i] & model.MAGNITUDE, size, fields[3 * i + 1] & model.MAGNITUDE, size,
+                                  fields[3 * i + 2] ^ flip, False, True)[1] for i in range(3))
+
+        inverted = det_sign(result) < 0
+        if overflows(inverted) == overflows(not inverted):
+            continue
+        found[det_sign(result)] = True
+        cases.add(registers, scaled_up, f"uncertain, det {'-' if inverted else '+'}, a dilation that overflows "
+                  "only without the inversion, unused", uncertain)
 
     # scissor at its limits
     corner = replace(base, scissor_x=0, scissor_y=0)
@@ -460,8 +882,6 @@ def special_set(rng):
             assert set(names) <= overflowed, (label, overflowed)
         return result
 
-    one = power(0)
-    half = power(-1)
     big_vertices("a0 overflows", [front_bits[0], [0, power(70), half, one], [0, 0, half, power(60)]],
                  names={"a0"})
     big_vertices("b1 overflows", [[power(70), 0, half, one], front_bits[1], [0, 0, half, power(60)]])
@@ -495,9 +915,10 @@ def special_set(rng):
                        lambda r: r.outcome == "drawn" and r.record >> 288 & 0xFFFFFFFF == 0x00800000)
     assert is_tie(exact_value(operation(result, "p")))
     below = [[scaled(4095, -69), 0, 0, one], [0, power(-68), 0, one], [0, 0, 0, scaled(4097, -13)]]
-    cases.add(base, model.make_triangle(below), "p just below 2^-126", outcome_is("zero_area"))
+    cases.add(base, model.make_triangle(below), "p just below 2^-126, det +0 and uncertain", uncertain)
     below[0][0] |= 0x80000000
-    result = cases.add(base, model.make_triangle(below), "p just above -2^-126 gives -0, det +0", outcome_is("zero_area"))
+    result = cases.add(base, model.make_triangle(below), "p just above -2^-126 gives -0, det +0 and uncertain",
+                       uncertain)
     assert operation(result, "p").bits == NEGATIVE_ZERO and operation(result, "det").bits == 0
     above = [[scaled(4097, -69), 0, 0, one], [0, power(-68), 0, one], [0, 0, 0, scaled(4097, -13)]]
     cases.add(base, model.make_triangle(above), "p just above 2^-126, a tie to even",
@@ -736,6 +1157,147 @@ def burst_set(rng):
     return cases
 
 
+# sliver
+
+SLIVER_CONFIG = [0x43FA0000, 0x43FA0000, 0x43FA0000, 0x43FA0000, 0x3A83126F, 0x3A83126F, 0x03E70000, 0x03E70000,
+                 0x0000E402, 0]
+SLIVER = [[0x416F3F42, 0xC1B37F98, 0x42066ABF, 0x41FAB269], [0x4117D026, 0xC15F247C, 0xBFC10C4B, 0x419A4B70],
+          [0x40DADF89, 0xC124366D, 0x4030A637, 0x41655913]]
+
+
+def screen_corners(registers, triangle):
+    scale = [model.to_fraction(registers[index]) for index in (model.SCALE_X, model.SCALE_Y)]
+    offset = [model.to_fraction(registers[index]) for index in (model.OFFSET_X, model.OFFSET_Y)]
+    corners = []
+    for i in range(3):
+        x, y, w = (model.to_fraction(model.vertex_field(triangle, i, k)) for k in (0, 1, 3))
+        assert w > 0
+        corners.append((x / w * scale[0] + offset[0], y / w * scale[1] + offset[1]))
+    return corners
+
+
+def square_touches(px, py, corners):
+    # the separating axes are the square's two and the normal of every edge, zero for a degenerate edge
+    square = [(px, py), (px + 1, py), (px, py + 1), (px + 1, py + 1)]
+    axes = [(1, 0), (0, 1)]
+    for i in range(3):
+        (x0, y0), (x1, y1) = corners[i], corners[(i + 1) % 3]
+        axes.append((y1 - y0, x0 - x1))
+    for ax, ay in axes:
+        first = [ax * x + ay * y for x, y in square]
+        second = [ax * x + ay * y for x, y in corners]
+        if max(first) < min(second) or max(second) < min(first):
+            return False
+    return True
+
+
+def touched_pixels(registers, triangle):
+    corners = screen_corners(registers, triangle)
+    xs = [x for x, _ in corners]
+    ys = [y for _, y in corners]
+    return [(px, py) for px in range(math.floor(min(xs)) - 1, math.floor(max(xs)) + 1)
+            for py in range(math.floor(min(ys)) - 1, math.floor(max(ys)) + 1) if square_touches(px, py, corners)]
+
+
+def centre_edge_values(registers, record, pixels):
+    """E_i' at each pixel centre, exact and in double precision in the testbench's order of operations"""
+    fields = model.unpack_record(record)
+    edges = [[model.to_fraction(fields[name][i]) for name in ("a", "b", "c")] for i in range(3)]
+    scale = [model.to_fraction(registers[index]) for index in (model.SCALE_X, model.SCALE_Y)]
+    offset = [model.to_fraction(registers[index]) for index in (model.OFFSET_X, model.OFFSET_Y)]
+    for px, py in pixels:
+        x = (px + Fraction(1, 2) - offset[0]) / scale[0]
+        y = (py + Fraction(1, 2) - offset[1]) / scale[1]
+        x_double = (px + 0.5 - float(offset[0])) / float(scale[0])
+        y_double = (py + 0.5 - float(offset[1])) / float(scale[1])
+        for i, (a, b, c) in enumerate(edges):
+            yield px, py, i, a * x + b * y + c, float(a) * x_double + float(b) * y_double + float(c)
+
+
+def ray_sliver(rng, registers, pair, width):
+    # two vertices on the eye ray through one screen point and the third some pixels away. A nonzero
+    # width moves the second vertex off the ray, across the sliver.
+    point = (rng.uniform(40.0, 960.0), rng.uniform(40.0, 960.0))
+    angle = rng.uniform(0, 2 * math.pi)
+    length = rng.uniform(3.0, 20.0)
+    points = [(point[0] + length * math.cos(angle), point[1] + length * math.sin(angle))] * 3
+    points[pair[0]] = point
+    points[pair[1]] = (point[0] - width * math.sin(angle), point[1] + width * math.cos(angle))
+    ws = [rng.uniform(5.0, 40.0) for _ in range(3)]
+    zs = [rng.uniform(-0.1, 1.0) for _ in range(3)]
+    return screen_triangle(registers, points, 0, ws, zs), f"({point[0]:.1f}, {point[1]:.1f})"
+
+
+def sliver_set(rng):
+    cases = CaseSet("sliver")
+    registers = model.make_config(SLIVER_CONFIG)
+    given = model.make_triangle(SLIVER)
+    result = model.evaluate(registers, given)
+    assert exact_determinant(given) > 0 and operation(result, "det").bits == 0xB5B10DF0
+    assert uncertain(result) and result.mask == 0x2
+    corner = screen_corners(registers, given)[0]
+    slivers = [(given, f"v0 and v2 on one eye ray at ({float(corner[0]):.1f}, {float(corner[1]):.1f}), D > 0, "
+                       "det b5b10df0", 0)]
+
+    # on the ray, both windings with det against D for each pair, and det along D
+    wanted = [(pair, winding, -winding) for pair in ((0, 2), (0, 1), (1, 2)) for winding in (1, -1)]
+    wanted += [((1, 2), 1, 1), ((0, 1), -1, -1)]
+    for pair, winding, det_winding in wanted:
+        trials = 0
+        while True:
+            trials += 1
+            assert trials < 10000, (pair, winding, det_winding)
+            triangle, point = ray_sliver(rng, registers, pair, 0.0)
+            result = model.evaluate(registers, triangle)
+            if uncertain(result) and sign(exact_determinant(triangle)) == winding and det_sign(result) == det_winding:
+                break
+        label = (f"v{pair[0]} and v{pair[1]} on one eye ray at {point}, D {'>' if winding > 0 else '<'} 0, "
+                 f"det {'>' if det_winding > 0 else '<'} 0")
+        slivers.append((triangle, label, 0))
+
+    # a fraction of a pixel off the ray, wide enough for a certain winding
+    for pair in ((0, 2), (1, 0)):
+        for winding in (1, -1):
+            trials = 0
+            while True:
+                trials += 1
+                assert trials < 10000, (pair, winding)
+                width = rng.uniform(0.02, 0.5) * rng.choice((1, -1))
+                triangle, point = ray_sliver(rng, registers, pair, width)
+                result = model.evaluate(registers, triangle)
+                if result.outcome == "drawn" and result.certain and sign(exact_determinant(triangle)) == winding:
+                    break
+            label = (f"v{pair[1]} {abs(width):.3f} pixel off the eye ray of v{pair[0]} at {point}, certain "
+                     f"{'front' if winding > 0 else 'back'}")
+            slivers.append((triangle, label, winding))
+
+    # an uncertain winding is delivered under either mode, a certain back face culled under mode 1
+    for cull in (0, 1):
+        for triangle, label, winding in slivers:
+            outcome = "culled" if cull and winding < 0 else "drawn"
+            cases.add(replace(registers, cull=cull), triangle, label,
+                      lambda r, winding=winding, outcome=outcome: r.outcome == outcome and (
+                          r.certain and r.back_facing == (winding < 0) if winding else uncertain(r)))
+    return cases
+
+
+def write_pixels(cases, directory, command):
+    lines = []
+    for index, (triangle, selection) in enumerate(zip(cases.triangles, cases.selections)):
+        registers = cases.configs[selection]
+        result = model.evaluate(registers, triangle)
+        pixels = touched_pixels(registers, triangle)
+        assert pixels and all(0 <= px < 1 << 16 and 0 <= py < 1 << 16 for px, py in pixels), index
+        if result.mask:
+            for px, py, edge, exact, double in centre_edge_values(registers, result.record, pixels):
+                assert exact >= 0 and double >= 0, (index, px, py, edge, float(exact), double)
+        lines += [f"{index:04x}{px:04x}{py:04x}\n" for px, py in pixels]
+    with open(directory / f"{cases.name}.pixels.hex", "w") as out:
+        out.write(header(command))
+        out.writelines(lines)
+    return len(lines)
+
+
 # ring
 
 SEND = 0
@@ -915,8 +1477,9 @@ def main():
     if unknown:
         parser.error(f"unknown set {', '.join(sorted(unknown))}")
     arguments.out.mkdir(parents=True, exist_ok=True)
-    builders = {"workload": workload_set, "random": random_set, "special": special_set, "burst": burst_set}
-    seeds = {"workload": 1, "random": 2, "special": 3, "burst": 4, "ring": 5}
+    builders = {"workload": workload_set, "random": random_set, "special": special_set, "burst": burst_set,
+                "sliver": sliver_set}
+    seeds = {"workload": 1, "random": 2, "special": 3, "burst": 4, "ring": 5, "sliver": 6}
     for name in arguments.sets or SETS:
         command = f"python3 tests/gen_cases.py {name}"
         if name == "reciprocal":
@@ -929,9 +1492,12 @@ def main():
             write_ring(actions, ring_expected(actions), arguments.out, command)
             print(f"ring: {len(actions)} actions")
             continue
-        counts, ports = write_case_set(builders[name](rng), arguments.out, command)
+        cases = builders[name](rng)
+        counts, ports = write_case_set(cases, arguments.out, command)
         total = sum(counts.values())
         summary = " ".join(f"{outcome}={counts[outcome]}" for outcome in model.OUTCOMES)
+        if name == "sliver":
+            summary += f" pixels={write_pixels(cases, arguments.out, command)}"
         print(f"{name}: {total} triangles {summary} port_results={ports}")
 
 

@@ -95,6 +95,7 @@ module tsu_tile (
   logic             current_killed;
   logic             current_rejected;
   logic             current_guard;
+  logic             current_repeated;
 
   tsu_tile_capture u_capture (
     .gclk            (gclk),
@@ -115,7 +116,8 @@ module tsu_tile (
     .current_seq     (current_seq),
     .current_killed  (current_killed),
     .current_rejected(current_rejected),
-    .current_guard   (current_guard)
+    .current_guard   (current_guard),
+    .current_repeated(current_repeated)
   );
 
   // schedule and fused unit
@@ -138,6 +140,7 @@ module tsu_tile (
   logic        fma_out_valid;
   logic [31:0] fma_out_result;
   logic        fma_out_overflow;
+  logic        fma_out_exact;
   logic [3:0]  fma_out_tag;
   logic [31:0] edge_a0;
   logic [31:0] edge_b0;
@@ -150,6 +153,10 @@ module tsu_tile (
   logic [31:0] determinant;
   logic        determinant_negative;
   logic        determinant_exact_zero;
+  logic        determinant_exact;
+  logic signed [9:0] winding_threshold;
+  logic        coefficient_flushed;
+  logic        operation_overflow;
   logic        dilation_overflow;
   logic        record_early;
 
@@ -187,6 +194,7 @@ module tsu_tile (
     .fma_out_valid         (fma_out_valid),
     .fma_out_result        (fma_out_result),
     .fma_out_overflow      (fma_out_overflow),
+    .fma_out_exact         (fma_out_exact),
     .fma_out_tag           (fma_out_tag),
     .edge_a0               (edge_a0),
     .edge_b0               (edge_b0),
@@ -199,6 +207,10 @@ module tsu_tile (
     .determinant           (determinant),
     .determinant_negative  (determinant_negative),
     .determinant_exact_zero(determinant_exact_zero),
+    .determinant_exact     (determinant_exact),
+    .winding_threshold     (winding_threshold),
+    .coefficient_flushed   (coefficient_flushed),
+    .operation_overflow    (operation_overflow),
     .dilation_overflow     (dilation_overflow),
     .record_early          (record_early)
   );
@@ -226,6 +238,7 @@ module tsu_tile (
     .out_valid     (fma_out_valid),
     .out_result    (fma_out_result),
     .out_overflow  (fma_out_overflow),
+    .out_exact     (fma_out_exact),
     .out_tag       (fma_out_tag)
   );
 
@@ -277,6 +290,7 @@ module tsu_tile (
     .current_killed        (current_killed),
     .current_rejected      (current_rejected),
     .current_guard         (current_guard),
+    .current_repeated      (current_repeated),
     .xmin                  (xmin),
     .ymin                  (ymin),
     .xmax                  (xmax),
@@ -295,6 +309,10 @@ module tsu_tile (
     .determinant           (determinant),
     .determinant_negative  (determinant_negative),
     .determinant_exact_zero(determinant_exact_zero),
+    .determinant_exact     (determinant_exact),
+    .winding_threshold     (winding_threshold),
+    .coefficient_flushed   (coefficient_flushed),
+    .operation_overflow    (operation_overflow),
     .dilation_overflow     (dilation_overflow),
     .record_early          (record_early),
     .last_result           (fma_out_result),

@@ -17,7 +17,8 @@ module tsu_tile_capture (
   output logic [4:0]         current_seq,
   output logic               current_killed,
   output logic               current_rejected,
-  output logic               current_guard
+  output logic               current_guard,
+  output logic               current_repeated
 );
 
   logic         holding_clock;
@@ -170,6 +171,32 @@ module tsu_tile_capture (
 
   assign rejected = |(clip_code[0] & clip_code[1] & clip_code[2]);
 
+  // two vertices with equal x, y and w after the flush, where a zero exponent reads as a zero of
+  // either sign
+  logic [2:0] vertex_equal;
+  logic       repeated;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic [1:0][31:0] pair_x;
+      logic [1:0][31:0] pair_y;
+      logic [1:0][31:0] pair_w;
+      logic             equal_x;
+      logic             equal_y;
+      logic             equal_w;
+
+      pair_x = {held_x[(i + 1) % 3], held_x[i]};
+      pair_y = {held_y[(i + 1) % 3], held_y[i]};
+      pair_w = {held_w[(i + 1) % 3], held_w[i]};
+      equal_x = (pair_x[0] == pair_x[1]) | ((pair_x[0][30:23] == 8'd0) & (pair_x[1][30:23] == 8'd0));
+      equal_y = (pair_y[0] == pair_y[1]) | ((pair_y[0][30:23] == 8'd0) & (pair_y[1][30:23] == 8'd0));
+      equal_w = (pair_w[0] == pair_w[1]) | ((pair_w[0][30:23] == 8'd0) & (pair_w[1][30:23] == 8'd0));
+      vertex_equal[i] = equal_x & equal_y & equal_w;
+    end
+  end
+
+  assign repeated = |vertex_equal;
+
   // reciprocal seeds of w, ahead of the box unit
   logic [2:0][9:0] seed;
 
@@ -201,6 +228,7 @@ module tsu_tile_capture (
     current_killed <= killed;
     current_rejected <= rejected;
     current_guard <= guard;
+    current_repeated <= repeated;
   end
 
 endmodule

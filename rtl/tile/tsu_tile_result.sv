@@ -11,6 +11,7 @@ module tsu_tile_result (
   input  logic          current_killed,
   input  logic          current_rejected,
   input  logic          current_guard,
+  input  logic          current_repeated,
   input  logic [15:0]   xmin,
   input  logic [15:0]   ymin,
   input  logic [15:0]   xmax,
@@ -31,6 +32,10 @@ module tsu_tile_result (
   input  logic [31:0]   determinant,
   input  logic          determinant_negative,
   input  logic          determinant_exact_zero,
+  input  logic          determinant_exact,
+  input  logic signed [9:0] winding_threshold,
+  input  logic          coefficient_flushed,
+  input  logic          operation_overflow,
   input  logic          dilation_overflow,
   input  logic          record_early,
   input  logic [31:0]   last_result,
@@ -51,6 +56,7 @@ module tsu_tile_result (
   logic        summary_killed;
   logic        summary_rejected;
   logic        summary_guard;
+  logic        summary_repeated;
 
   tsu_clock_gate u_summary_gate (
     .clock      (gclk),
@@ -65,21 +71,31 @@ module tsu_tile_result (
     summary_killed <= current_killed;
     summary_rejected <= current_rejected;
     summary_guard <= current_guard;
+    summary_repeated <= current_repeated;
   end
 
   // outcome, in the order of the tests
   logic       overflow;
   logic       killed_format;
+  logic       certain;
+  logic       box_only;
+  logic       back_facing;
   logic       zero_area;
   logic       culled;
   logic       silent;
   logic [7:0] flags;
   logic [3:0] ports;
 
-  assign overflow = dilation_overflow | last_overflow;
+  // the winding is certain by the error bound, or because the determinant's inputs are exact; the record then
+  // keeps its coefficients unless one of them flushed to zero
+  assign certain = ((determinant[30:23] != 8'd0) & ($signed({2'b00, determinant[30:23]}) >= winding_threshold))
+                 | (determinant_exact & ~determinant_exact_zero);
+  assign box_only = ~certain | coefficient_flushed;
+  assign overflow = operation_overflow | (~box_only & (dilation_overflow | last_overflow));
   assign killed_format = summary_killed | (~summary_rejected & overflow);
-  assign zero_area = determinant[30:23] == 8'd0;
-  assign culled = (cull_mode[0] & determinant_negative) | (cull_mode[1] & ~determinant_negative & ~determinant_exact_zero);
+  assign back_facing = certain & determinant_negative;
+  assign zero_area = summary_repeated | (determinant_exact & determinant_exact_zero);
+  assign culled = (&cull_mode) | (certain & ((cull_mode[0] & determinant_negative) | (cull_mode[1] & ~determinant_negative)));
   assign silent = summary_rejected | zero_area | culled | empty;
 
   always_comb begin
@@ -87,12 +103,13 @@ module tsu_tile_result (
       flags = {6'd0, ~summary_killed, summary_killed};
       ports = 4'b0001;
     end else begin
-      flags = {summary_guard, determinant_negative, empty, zero_area, culled, summary_rejected, 2'b00};
+      flags = {summary_guard, back_facing, empty, zero_area, culled, summary_rejected, 2'b00};
       ports = silent ? 4'd0 : port_mask;
     end
   end
 
   // record
+  // a box-only record leaves every coefficient zero, so the box alone bounds the coverage
   logic [31:0]  winding;
   logic [407:0] record;
 
@@ -101,6 +118,8 @@ module tsu_tile_result (
   always_comb begin
     if (killed_format) begin
       record = {flags, summary_tag, 16'h0000, 16'h0000, 16'hffff, 16'hffff, 320'd0};
+    end else if (box_only) begin
+      record = {flags, summary_tag, ymax, xmax, ymin, xmin, determinant, 288'd0};
     end else begin
       record = {flags, summary_tag, ymax, xmax, ymin, xmin, determinant,
                 last_result, edge_b2 ^ winding, edge_a2 ^ winding,

@@ -36,6 +36,7 @@ module tsu_tile_sequencer (
   input  logic             fma_out_valid,
   input  logic [31:0]      fma_out_result,
   input  logic             fma_out_overflow,
+  input  logic             fma_out_exact,
   input  logic [3:0]       fma_out_tag,
 
   // results of the triangle being assembled
@@ -50,6 +51,10 @@ module tsu_tile_sequencer (
   output logic [31:0]      determinant,
   output logic             determinant_negative,
   output logic             determinant_exact_zero,
+  output logic             determinant_exact,
+  output logic signed [9:0] winding_threshold,
+  output logic             coefficient_flushed,
+  output logic             operation_overflow,
   output logic             dilation_overflow,
   output logic             record_early
 );
@@ -424,20 +429,68 @@ module tsu_tile_sequencer (
     determinant_exact_zero <= fma_early_zero;
   end
 
-  // overflow of the eleven first-window operations, c2 always first, then of the dilations
+  // least biased exponent of det for a certain winding, formed as p leaves the fused unit. A zero
+  // exponent field counts as 25, which is the bound's exponent of -102 for a zero.
+  logic        [2:0][7:0] exponent_c;
+  logic        [7:0]      exponent_p;
+  logic signed [9:0]      bound_term [4];
+  logic signed [9:0]      threshold_next;
+
+  assign exponent_c[0] = (edge_c0[30:23] == 8'd0) ? 8'd25 : edge_c0[30:23];
+  assign exponent_c[1] = (edge_c1[30:23] == 8'd0) ? 8'd25 : edge_c1[30:23];
+  assign exponent_c[2] = (edge_c2[30:23] == 8'd0) ? 8'd25 : edge_c2[30:23];
+  assign exponent_p = (fma_out_result[30:23] == 8'd0) ? 8'd25 : fma_out_result[30:23];
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      if (current_w[i][30:23] == 8'd0) begin
+        bound_term[i] = -10'sd512;
+      end else begin
+        bound_term[i] = $signed({2'b00, current_w[i][30:23]}) + $signed({2'b00, exponent_c[i]}) - 10'sd147;
+      end
+    end
+    bound_term[3] = $signed({2'b00, exponent_p}) - 10'sd21;
+
+    threshold_next = bound_term[3];
+    for (int i = 0; i < 3; i++) begin
+      if (bound_term[i] > threshold_next) begin
+        threshold_next = bound_term[i];
+      end
+    end
+  end
+
+  // overflow and flushed coefficients of the eleven first-window operations, c2 always first, and overflow of
+  // the dilations; each is held from b2 on, since the next triangle's c2 follows before the record
   logic main_overflow;
+  logic main_flushed;
+  logic main_exact;
+  logic flushed;
+
+  assign flushed = (fma_out_result[30:23] == 8'd0) & ~fma_out_exact;
 
   always_ff @(posedge capture_clock[11]) begin
     if (fma_out_tag == OP_C2) begin
       main_overflow <= fma_out_overflow;
+      main_flushed <= flushed;
+      main_exact <= fma_out_exact;
     end else if (fma_out_tag <= OP_DET) begin
       main_overflow <= main_overflow | fma_out_overflow;
+      main_flushed <= main_flushed | (flushed & (fma_out_tag != OP_P) & (fma_out_tag != OP_DET));
+      main_exact <= main_exact & fma_out_exact;
     end
 
     if (fma_out_tag == OP_B2) begin
-      dilation_overflow <= main_overflow | fma_out_overflow;
+      operation_overflow <= main_overflow | fma_out_overflow;
+      coefficient_flushed <= main_flushed | flushed;
+      dilation_overflow <= 1'b0;
     end else if ((fma_out_tag == OP_D0) | (fma_out_tag == OP_D1)) begin
       dilation_overflow <= dilation_overflow | fma_out_overflow;
+    end
+
+    // c2, c0, c1 and p are exact, so the determinant operation's exact value is the vertices' determinant
+    if (fma_out_tag == OP_P) begin
+      winding_threshold <= threshold_next;
+      determinant_exact <= main_exact & fma_out_exact;
     end
   end
 

@@ -5,7 +5,7 @@ from fractions import Fraction
 
 import numpy as np
 
-from support import CASES, f32, run_tests
+from support import CASES, f32, float_of, run_tests
 
 import tsu_model as model
 
@@ -124,6 +124,104 @@ def test_margin_targeted():
         print(f"margin targeted: first failure found at {float(distance):.1f} pixels, error {float(error):.4f}, "
               f"x {coordinate:08x} w {w:08x} scale {scale:08x} offset {offset:08x}")
         assert distance > limit
+
+
+# the winding bound against the exact determinant of the flushed vertices
+
+def exact_determinant(values):
+    return sum(values[i][3] * (values[j][0] * values[k][1] - values[j][1] * values[k][0])
+               for i, (j, k) in enumerate(model.EDGE_PAIRS))
+
+
+def shorten(value, significant):
+    # keep the leading bits of a double, so that products of such coordinates are often exact
+    if value == 0:
+        return value
+    exponent = math.frexp(value)[1]
+    return math.ldexp(round(math.ldexp(value, significant - exponent)), exponent - significant)
+
+
+def near_degenerate(rng):
+    # two vertices at random depths and the third close to their line, on the eye ray of one, repeated
+    # or exactly on the line, with exponents spread so that each term can lead. Short coordinates make
+    # c0, c1, c2 and p exact in many of them.
+    scale = 2.0 ** rng.randint(-20, 20)
+    ws = [math.ldexp(rng.uniform(1, 2), rng.randint(-6, 6)) * scale for _ in range(3)]
+    ends = [(rng.uniform(-1.2, 1.2), rng.uniform(-1.2, 1.2)) for _ in range(2)]
+    kind = rng.random()
+    if kind < 0.7:
+        t = rng.uniform(-0.5, 1.5)
+        width = math.ldexp(rng.uniform(1, 2), -rng.randint(4, 45)) * rng.choice((1, -1))
+        dx, dy = ends[1][0] - ends[0][0], ends[1][1] - ends[0][1]
+        third = (ends[0][0] + t * dx - width * dy, ends[0][1] + t * dy + width * dx)
+    elif kind < 0.9:
+        third = ends[rng.randrange(2)]
+    else:
+        third = ((ends[0][0] + ends[1][0]) / 2, (ends[0][1] + ends[1][1]) / 2)
+    points = ends + [third]
+    rng.shuffle(points)
+    significant = rng.choice((24, 24, 2, 8, 12))
+    ws = [shorten(w, 24 if significant == 24 else 2) for w in ws]
+    vertices = [[f32(shorten(x * w, significant)), f32(shorten(y * w, significant)), f32(0.5 * w), f32(w)]
+                for (x, y), w in zip(points, ws)]
+    if 0.7 <= kind < 0.8:
+        repeated = rng.randrange(3)
+        vertices[repeated] = list(vertices[(repeated + 1) % 3])
+    elif significant < 24 and rng.random() < 0.4:
+        # a second vertex on the eye ray of the first, then moved off it by 2^-10 to 2^-21 of its x
+        first, second = rng.sample(range(3), 2)
+        factor = 2.0 ** rng.randint(-2, 2)
+        vertices[second] = [f32(float_of(bits) * factor) for bits in vertices[first]]
+        x = float_of(vertices[second][0]) or 1.0
+        vertices[second][0] = f32(x + math.ldexp(abs(x), -rng.randint(10, 21)) * rng.choice((1, -1)))
+    return model.make_triangle(vertices)
+
+
+def test_winding_bound_random():
+    rng = random.Random(326)
+    config = model.make_config([f32(512.0), f32(512.0), f32(512.0), f32(512.0), f32(2.0 ** -10), f32(2.0 ** -10),
+                                1023 << 16, 1023 << 16, 0xE402, 0])
+    counts = {"certain": 0, "certain by exactness alone": 0, "uncertain": 0, "opposed": 0, "threshold": 0,
+              "repeated vertex": 0, "exact zero": 0, "exact": 0}
+    for _ in range(12000):
+        triangle = near_degenerate(rng)
+        result = model.evaluate(config, triangle)
+        if result.outcome in ("killed", "overflow"):
+            continue
+        operations = {op.name: op for op in result.operations}
+        det = operations["det"]
+        w = [det.inputs[0], det.inputs[2], operations["p"].inputs[0]]
+        c = [operations[f"c{i}"].bits for i in range(3)]
+        bound = model.winding_bound(w, c, operations["p"].bits)
+        values = [[model.to_fraction(model.vertex_field(triangle, i, k)) for k in range(4)] for i in range(3)]
+        exact = exact_determinant(values)
+        w0, c0, w1, c1, p = (model.to_fraction(bits) for bits in det.inputs)
+        computed = w0 * c0 + w1 * c1 + p
+        assert computed == det.value
+        assert abs(exact - computed) < Fraction(2) ** (bound + 2), hex(triangle)
+        assert result.exact == all(operations[name].exact for name in ("c0", "c1", "c2", "p"))
+        if result.exact:
+            assert computed == exact, hex(triangle)
+            counts["exact"] += 1
+        if result.certain:
+            assert exact != 0 and (exact < 0) == bool(det.bits & model.SIGN), hex(triangle)
+            counts["certain"] += 1
+            counts["threshold"] += model.exponent(det.bits) == bound + 3
+            counts["certain by exactness alone"] += not model.winding_certain(w, c, operations["p"].bits, det.bits)
+        else:
+            counts["uncertain"] += 1
+            counts["opposed"] += exact != 0 and det.bits & model.MAGNITUDE != 0 and \
+                (exact < 0) != bool(det.bits & model.SIGN)
+        if result.outcome == "zero_area":
+            assert exact == 0, hex(triangle)
+        if model.repeated_vertex(values):
+            assert exact == 0 and not result.certain and result.outcome in ("zero_area", "rejected")
+            counts["repeated vertex"] += 1
+        elif result.exact and exact == 0:
+            assert result.outcome in ("zero_area", "rejected"), hex(triangle)
+            counts["exact zero"] += 1
+    print("winding bound: " + ", ".join(f"{count} {name}" for name, count in counts.items()))
+    assert all(counts.values())
 
 
 if __name__ == "__main__":

@@ -260,13 +260,236 @@ def test_zero_area():
     config = registers()
     point = [0.25, 0.5, 0.5, 0.75]
     assert model.evaluate(config, triangle([point, point, [0.5, 0, 0.5, 1]])).outcome == "zero_area"
+    # a repeated vertex at w = 1.25 leaves the rounding residue of p in det, and is still zero area
+    residue = triangle([[-0.5, -0.4, 0.5, 1], [0.75, -0.375, 0.625, 1.25], [0.75, -0.375, 0.625, 1.25]])
+    result = model.evaluate(config, residue)
+    assert result.outcome == "zero_area" and model.unpack_record(result.record)["det"] == 0xB2800000
+    # v2 = v0 + v1 cancels det exactly without a repeated vertex, and c0, c1, c2 and p are exact
     cancelling = triangle([[0.25, 0.5, 0.5, 0.75], [0.5, -0.25, 0.5, 1], [0.75, 0.25, 1, 1.75]])
     result = model.evaluate(config, cancelling)
-    assert result.outcome == "zero_area" and not result.back_facing
-    assert model.unpack_record(result.record)["det"] == 0
-    # a repeated vertex at w = 1.25 leaves the rounding residue of p in det
-    residue = triangle([[-0.5, -0.4, 0.5, 1], [0.75, -0.375, 0.625, 1.25], [0.75, -0.375, 0.625, 1.25]])
-    assert model.evaluate(config, residue).outcome == "drawn"
+    assert result.outcome == "zero_area" and result.exact and not result.certain
+    # v2 = 2 * v0 with c0 and c2 rounded: V is zero but not known to be D, so the box is drawn
+    rounded = triangle([[-0.5, -0.4, 0.5, 1], [0.75, -0.375, 0.625, 1.25], [-1, -0.8, 1, 2]])
+    result = model.evaluate(config, rounded)
+    assert result.outcome == "drawn" and not result.exact and not result.certain and result.flags == 0
+    assert result.box_only and result.record & ((1 << 320) - 1) == 0
+
+
+def test_repeated_vertex_compares_values():
+    config = registers()
+    other = [f32(v) for v in (0.5, -0.3, 0.5, 1.5)]
+
+    def outcome(first, second):
+        return model.evaluate(config, model.make_triangle([first, second, other])).outcome
+
+    # +0 against -0 and denormals against zero in x, y and w, with z changed
+    for component in (0, 1, 3):
+        for first, second in ((0, NEGATIVE_ZERO), (0x00000001, 0), (0x807FFFFF, NEGATIVE_ZERO),
+                              (0x00400000, 0x80000001)):
+            vertex = [f32(0.125), f32(0.25), f32(0.5), ONE]
+            vertex[component] = first
+            twin = list(vertex)
+            twin[component] = second
+            twin[2] = f32(0.75)
+            assert outcome(vertex, twin) == "zero_area", (component, first, second)
+
+    # a difference of one ulp or of the sign in x, y or w is no repeated vertex
+    for component in (0, 1, 3):
+        for change in (lambda bits: bits + 1, lambda bits: bits ^ model.SIGN):
+            vertex = [f32(0.125), f32(0.25), f32(0.5), ONE]
+            twin = list(vertex)
+            twin[component] = change(twin[component])
+            assert outcome(vertex, twin) == "drawn", component
+
+
+# winding certainty
+
+def test_exponent():
+    assert model.exponent(ONE) == 0
+    assert model.exponent(f32(-3.0)) == 1
+    assert model.exponent(0x00800000) == -126
+    assert model.exponent(0x7F7FFFFF) == 127
+    assert model.exponent(0) == model.exponent(NEGATIVE_ZERO) == model.exponent(0x00000001) == -102
+
+
+def test_winding_terms_by_hand():
+    # the hand record has c0 = 0.25, c1 = c2 = p = 0 and det = 0.25
+    assert model.winding_terms([ONE] * 3, [f32(0.25), 0, 0], 0) == [-25, -125, -125, -126]
+    assert model.winding_certain([ONE] * 3, [f32(0.25), 0, 0], 0, f32(0.25))
+    # a zero w_i leaves its term out, whatever c_i is
+    assert model.winding_terms([ONE, NEGATIVE_ZERO, f32(3.0)], [f32(0.25), f32(2.0 ** 100), f32(-6.0)], f32(-18.0)) \
+        == [-25, None, -20, -20]
+    assert model.winding_bound([0, 0, 0], [ONE] * 3, 0) == -126
+    # T + 3 is the first certain binade, and det of zero is never certain
+    assert model.winding_certain([ONE] * 3, [f32(0.25), 0, 0], 0, f32(2.0 ** -22))
+    assert not model.winding_certain([ONE] * 3, [f32(0.25), 0, 0], 0, f32(-(2.0 ** -23) * 1.99))
+    assert not model.winding_certain([ONE] * 3, [0, 0, 0], 0, 0)
+    assert not model.winding_certain([ONE] * 3, [0, 0, 0], 0, NEGATIVE_ZERO)
+
+
+def test_winding_threshold():
+    # c0 = 0 at w0 = 2^100 gives T = t_0 = -25, and det = w1*c1 = y0. x0 = y2 = 2^-30 takes 2^-60 from c1,
+    # which rounds it, so the bound decides.
+    for y0, certain in ((2.0 ** -23, False), (2.0 ** -22, True), (-(2.0 ** -22), True), (-(2.0 ** -23), False)):
+        vertices = [[2.0 ** -30, y0, 2.0 ** 99, 2.0 ** 100], [0, 0, 0.5, 1], [1, 2.0 ** -30, 0.5, 1]]
+        result = model.evaluate(registers(), triangle(vertices))
+        fields = model.unpack_record(result.record)
+        assert result.outcome == "drawn" and result.certain == certain and not result.exact
+        assert result.box_only == (not certain)
+        assert fields["det"] == f32(y0)
+        assert result.back_facing == (certain and y0 < 0)
+        assert result.flags == (model.FLAG_BACK_FACING if result.back_facing else 0)
+        if certain:
+            assert all(fields[name][i] & model.MAGNITUDE for name, i in (("a", 2), ("b", 1), ("c", 1)))
+        else:
+            assert fields["a"] == fields["b"] == fields["c"] == [0, 0, 0]
+
+
+SLIVER_CONFIG = [0x43FA0000] * 4 + [0x3A83126F] * 2 + [0x03E70000] * 2 + [0x0000E402, 0]
+SLIVER = [[0x416F3F42, 0xC1B37F98, 0x42066ABF, 0x41FAB269], [0x4117D026, 0xC15F247C, 0xBFC10C4B, 0x419A4B70],
+          [0x40DADF89, 0xC124366D, 0x4030A637, 0x41655913]]
+
+
+def test_sliver_uncertain_in_every_cull_mode():
+    # D is about +4.94e-7, but det rounds to -1.32e-6 against T = -18. Modes 1 and 2 deliver it, 3 culls it.
+    values = [[model.to_fraction(bits) for bits in vertex] for vertex in SLIVER]
+    exact = sum(values[i][3] * (values[j][0] * values[k][1] - values[j][1] * values[k][0])
+                for i, (j, k) in enumerate(model.EDGE_PAIRS))
+    assert 4.9e-7 < exact < 5.0e-7
+    for mode in range(4):
+        config = list(SLIVER_CONFIG)
+        config[model.CULL_MODE] = mode
+        result = model.evaluate(config, model.make_triangle(SLIVER))
+        fields = model.unpack_record(result.record)
+        assert not result.certain and not result.exact
+        if mode == 3:
+            assert result.outcome == "culled" and result.mask == 0
+            continue
+        assert result.outcome == "drawn" and result.mask == 0x2
+        assert fields["det"] == 0xB5B10DF0 and fields["flags"] == 0
+        assert fields["a"] == fields["b"] == fields["c"] == [0, 0, 0]
+        assert fields["box"] == (736, 136, 747, 144)
+
+
+def test_box_only_dilation_overflow_unused():
+    config = registers(half_x=2.0 ** -10, half_y=2.0 ** -10)
+    box_only = model.make_triangle([[0xDF800000, 0, 0x5E000000, 0x5E800000],
+                                    [0x5E4CCCCA, 0xDF7FFFFC, 0x5ECCCCCA, 0x5F4CCCCA],
+                                    [0xBC4CCCCE, 0xBC7FFFFC, 0x3C066665, 0x3C866665]])
+    result = model.evaluate(config, box_only)
+    assert [op.name for op in result.operations if op.overflow] == ["c2'"]
+    assert result.outcome == "drawn" and result.box_only and not result.certain and result.flags == 0
+    assert result.record & ((1 << 288) - 1) == 0
+    # c2 = (2 - 2^-23) * 2^127 on a certain front face: its dilation overflows and kills it
+    largest = model.make_triangle([[0x5F7FFFFF, 0, HALF, ONE], [0, f32(2.0 ** 64), HALF, ONE], [0, 0, HALF, ONE]])
+    result = model.evaluate(config, largest)
+    assert [op.name for op in result.operations if op.overflow] == ["c2'"]
+    assert result.outcome == "overflow" and result.certain and not result.box_only and result.mask == 1
+    # a zero-area triangle is box-only too, so its dilation overflow is not used either
+    collinear = triangle([[-32, -16, 32, 64], [16, 8, 32, 64], [48, 24, 32, 64]])
+    result = model.evaluate(registers(half_x=2.0 ** 127, half_y=2.0 ** 127), collinear)
+    assert any(op.overflow for op in result.operations)
+    assert result.outcome == "zero_area" and result.exact and result.box_only
+
+
+def test_exact_and_flushed():
+    def operation(result, name):
+        return next(op for op in result.operations if op.name == name)
+
+    # c2 = 2^-65 * 2^-65 is a denormal value: rounded to zero, so neither exact nor kept
+    result = model.evaluate(registers(), model.make_triangle([[f32(2.0 ** -65), 0, HALF, ONE],
+                                                              [0, f32(2.0 ** -65), HALF, ONE],
+                                                              [ONE, f32(-1.0), HALF, ONE]]))
+    c2 = operation(result, "c2")
+    assert c2.bits == 0 and c2.value == Fraction(1, 2 ** 130) and c2.flushed and not c2.exact
+    # p takes the flushed c2, so its own exact value is zero: exact and not flushed
+    assert operation(result, "p").value == 0 and operation(result, "p").exact
+    assert not operation(result, "p").flushed
+    # the other terms cancel: V is zero, but c2 is not exact, so the box is drawn
+    assert operation(result, "det").value == 0 and not result.exact
+    assert result.outcome == "drawn" and not result.certain and result.box_only
+    # 2^-126 itself is exact
+    result = model.evaluate(registers(), model.make_triangle([[f32(2.0 ** -63), 0, HALF, ONE],
+                                                              [0, f32(2.0 ** -63), HALF, ONE],
+                                                              [ONE, f32(-1.0), HALF, ONE]]))
+    assert operation(result, "c2").bits == 0x00800000 and operation(result, "c2").exact
+
+
+def test_certain_by_exactness():
+    # v2 is 2 * v0 but for y: det = -+2^-20 against 2^(T + 3) = 2^-19, exact, so certain either way
+    for y2, back in ((2.0 ** -20, True), (-(2.0 ** -20), False)):
+        vertices = [[1, 0, 0.5, 1], [0, 1, 0.5, 1], [2, y2, 1, 2]]
+        result = model.evaluate(registers(), triangle(vertices))
+        operations = {op.name: op for op in result.operations}
+        assert not model.winding_certain([f32(1.0), f32(1.0), f32(2.0)], [operations[f"c{i}"].bits for i in range(3)],
+                                         operations["p"].bits, operations["det"].bits)
+        assert result.exact and result.certain and not result.box_only and result.back_facing == back
+        assert result.outcome == "drawn" and result.record & ((1 << 288) - 1) != 0
+        assert model.evaluate(registers(cull=1 if back else 2), triangle(vertices)).outcome == "culled"
+
+        # one of c0, c1, c2 or p inexact hands the decision to the bound, which leaves it uncertain
+        for name, changed in (("c0", [[1, 0, 0.5, 1], [2.0 ** -40, 1, 0.5, 1], [2, y2, 1, 2]]),
+                              ("c1", [[1, 2.0 ** -50, 0.5, 1], [0, 1, 0.5, 1], [2, y2, 1, 2]]),
+                              ("c2", [[1 + 2.0 ** -23, 0, 0.5, 1], [0, 1 + 2.0 ** -23, 0.5, 1], [2, y2, 1, 2]]),
+                              ("p", [[1, 0, 0.5, 1], [0, 1 + 2.0 ** -23, 0.5, 1], [2, y2, 1, 2 + 2.0 ** -22]])):
+            result = model.evaluate(registers(), triangle(changed))
+            inexact = [op.name for op in result.operations if op.name in ("c0", "c1", "c2", "p") and not op.exact]
+            assert inexact == [name] and not result.certain and result.box_only and result.outcome == "drawn"
+            assert result.flags == 0 and result.record & ((1 << 288) - 1) == 0
+
+    # V = +-2^-130 flushes det to +0 or -0, and the winding is still certain from exactness
+    for x1, back in ((2.0 ** -30, False), (-(2.0 ** -30), True)):
+        vertices = [[0, 0, 0, 2.0 ** -70], [x1, 0, 0.5, 1], [0, 2.0 ** -30, 0.5, 1]]
+        result = model.evaluate(registers(), triangle(vertices))
+        fields = model.unpack_record(result.record)
+        assert fields["det"] == (NEGATIVE_ZERO if back else 0)
+        assert result.exact and result.certain and result.back_facing == back and not result.box_only
+        assert result.outcome == "drawn" and all(fields["a"][i] or fields["b"][i] for i in range(3))
+
+
+def test_exact_zero_area():
+    for vertices in ([[0xBF700000, 0xBF700000, HALF, ONE], [0x3F700000, 0x3F700000, HALF, ONE], [0, 0, HALF, ONE]],
+                     [[f32(-0.75), f32(0.375), HALF, ONE], [f32(0.25), f32(-0.625), HALF, ONE],
+                      [f32(-1.5), f32(0.75), ONE, f32(2.0)]],
+                     # on a plane through the eye, with v2 behind it: zero area rather than the whole scissor
+                     [[HALF, 0, HALF, ONE], [0, HALF, HALF, ONE], [HALF, f32(-1.0), f32(-0.5), f32(-1.0)]]):
+        result = model.evaluate(registers(), model.make_triangle(vertices))
+        assert result.outcome == "zero_area" and result.exact and result.mask == 0
+    # the same plane with v1 and v2 on one eye ray and c2 rounded: the box is the scissor
+    result = model.evaluate(registers(), triangle([[0.5, 0.3, 0.5, 1], [0.1, 0.7, 0.5, 0.9], [-0.2, -1.4, -1, -1.8]]))
+    assert result.outcome == "drawn" and not result.exact and result.flags == model.FLAG_GUARD
+    assert result.box == (0, 0, 1023, 767) and result.record & ((1 << 288) - 1) == 0
+
+
+def test_flushed_coefficient_box_only():
+    # v1 and v2 at w = 2^-63 give a0 and b0 of 0.75 * 2^-126, flushed, on a certain front face
+    vertices = [[0x49C00000, 0x49C00000, 0x49000000, 0x49800000], [0x1F800000, 0x20000000, 0x1F800000, 0x20000000],
+                [0x20200000, 0x1F000000, 0x1F800000, 0x20000000]]
+    for mode, mirrored in ((0, False), (0, True), (1, True), (2, False)):
+        flipped = [[vertex[0] ^ (model.SIGN if mirrored else 0)] + vertex[1:] for vertex in vertices]
+        result = model.evaluate(registers(cull=mode), model.make_triangle(flipped))
+        flushed = [op.name for op in result.operations if op.flushed]
+        assert flushed == ["a0", "b0"] and result.certain and result.box_only
+        assert result.back_facing == mirrored
+        if mode:
+            assert result.outcome == "culled"
+            continue
+        fields = model.unpack_record(result.record)
+        assert result.outcome == "drawn" and fields["a"] == fields["b"] == fields["c"] == [0, 0, 0]
+        assert fields["flags"] == (model.FLAG_BACK_FACING if mirrored else 0)
+
+    # a flushed p or det is not one of the nine and leaves the edges
+    result = model.evaluate(registers(), triangle([[0, 2.0 ** -41, 2.0 ** -42, 2.0 ** -40],
+                                                  [2.0 ** -41, 0, 2.0 ** -42, 2.0 ** -40],
+                                                  [0, 2.0 ** -42, 0, 2.0 ** -60]]))
+    assert [op.name for op in result.operations if op.flushed] == ["p"]
+    assert result.certain and not result.box_only and result.outcome == "drawn"
+
+
+def test_cull_mode_3_culls_uncertain():
+    rounded = triangle([[-0.5, -0.4, 0.5, 1], [0.75, -0.375, 0.625, 1.25], [-1, -0.8, 1, 2]])
+    outcomes = [model.evaluate(registers(cull=mode), rounded).outcome for mode in range(4)]
+    assert outcomes == ["drawn", "drawn", "drawn", "culled"]
 
 
 def test_guard_box_is_scissor():
@@ -363,7 +586,7 @@ def read_hex(path):
 
 
 def test_vectors_match_model():
-    for name in ("workload", "random", "special", "burst"):
+    for name in ("workload", "random", "special", "burst", "sliver"):
         words = read_hex(CASES / f"{name}.config.hex")
         configs = [[word >> (32 * index) & 0xFFFFFFFF for index in range(10)] for word in words]
         triangles = read_hex(CASES / f"{name}.tri.hex")
@@ -376,6 +599,28 @@ def test_vectors_match_model():
             assert line == (result.mask << 408) | result.record, f"{name} triangle {index}"
         for path in (CASES / f"{name}.tri.hex", CASES / f"{name}.exp.hex"):
             assert path.stat().st_size < 1 << 20
+
+
+def test_sliver_pixels_match_model():
+    import gen_cases
+
+    words = read_hex(CASES / "sliver.config.hex")
+    configs = [[word >> (32 * index) & 0xFFFFFFFF for index in range(10)] for word in words]
+    triangles = read_hex(CASES / "sliver.tri.hex")
+    selections = read_hex(CASES / "sliver.cfgsel.hex")
+    lines = read_hex(CASES / "sliver.pixels.hex")
+    pixels = {}
+    for word in lines:
+        pixels.setdefault(word >> 32, []).append((word >> 16 & 0xFFFF, word & 0xFFFF))
+    assert sorted(pixels) == list(range(len(triangles)))
+    for index, (word, selection) in enumerate(zip(triangles, selections)):
+        assert pixels[index] == gen_cases.touched_pixels(configs[selection], word), index
+
+    # the touch test against a square with one corner on the triangle and one just clear of it
+    corners = [(Fraction(0), Fraction(0)), (Fraction(4), Fraction(0)), (Fraction(0), Fraction(4))]
+    assert gen_cases.square_touches(2, 2, corners)
+    assert not gen_cases.square_touches(2, 2, [(x - Fraction(1, 2 ** 40), y) for x, y in corners])
+    assert gen_cases.square_touches(-1, -1, corners) and not gen_cases.square_touches(-2, -1, corners)
 
 
 def test_ring_vectors_match_model():
