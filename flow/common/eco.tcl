@@ -18,6 +18,37 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 
+# repair leaves a few paths of the fused unit's adder short (run tile-10 before this step: -3.3 ps at sign-off,
+# -11.8 ps here); every cell on a path within 10 ps of failing at the slow corner takes its SLVT twin, which has the
+# same footprint and pins, and a swap on a path that then meets hold at the fast corner by under 5 ps goes back
+set db [ord::get_db]
+set swapped {}
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 10 -corner slow] {
+    foreach point [get_property $path points] {
+      set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+      if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base flavour]} continue
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL"} continue
+      dict set swapped [$inst getName] [$inst getMaster]
+      $inst swapMaster $twin
+      incr count
+    }
+  }
+  if {$count == 0} break
+}
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 5 -corner fast] {
+  foreach point [get_property $path points] {
+    set inst [$block findInst [get_full_name [get_property [get_property $point pin] instance]]]
+    if {$inst eq "NULL" || ![dict exists $swapped [$inst getName]]} continue
+    $inst swapMaster [dict get $swapped [$inst getName]]
+    dict unset swapped [$inst getName]
+  }
+}
+puts "eco: [dict size $swapped] cells to SLVT"
+
 # the scan enable tree is constant under either mode's case analysis, so this timer leaves its slews unchecked,
 # while sign-off checks them: they are repaired with the enable free
 unset_case_analysis [get_ports scan_en]

@@ -34,6 +34,57 @@ proc combinational_cone {front forward} {
   return $found
 }
 
+# an input pin's wire crosses a north tile, about 124 um, before its first buffer in the bus channel, so the
+# input paths are short of slack (run top-17: pa_data[187] -19.7 ps at sign-off, 51.5 fF on the pin); where a
+# chain of repair buffers follows that first buffer, the first buffer drives the register directly, which saves a
+# buffer's delay and leaves the pin's wire as it is; the margin is the SLVT step's below
+set extract_options [expr {[info exists ::env(VIEW_EXTRACT_OPTIONS)] ? $::env(VIEW_EXTRACT_OPTIONS) : {}}]
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
+write_spef $::env(REPORTS)/eco_routed.spef
+read_spef $::env(REPORTS)/eco_routed.spef
+set rewired {}
+set shortened 0
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 25 -corner slow -from [get_ports pa_data*]] {
+  set net [[$block findBTerm [get_full_name [get_property $path startpoint]]] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set first [[lindex $loads 0] getInst]
+  set chain {}
+  set out [[$first findITerm Y] getNet]
+  while {1} {
+    set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set out [[$inst findITerm Y] getNet]
+  }
+  if {![llength $chain] || [llength $loads] != 1} continue
+  set head [[$first findITerm Y] getNet]
+  set end [lindex $loads 0]
+  foreach buffer $chain {
+    set spent [lmap iterm [$buffer getITerms] {expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" ? [$iterm getNet] : [continue]}}]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach old $spent {
+      if {$old ne $head && ![llength [$old getITerms]]} {
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  if {[$end getNet] ne "NULL"} {
+    $end disconnect
+  }
+  $end connect $head
+  dict set rewired $head 1
+  incr shortened
+}
+puts "eco: $shortened input wires drive their register from the first buffer"
+
 remove_fillers
 global_route -start_incremental
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -55,6 +106,8 @@ for {set port 0} {$port < 4} {incr port} {
 
   # the logic gates between pin and clock gates move; the last of them reaches every enable through buffers alone
   set last ""
+  set clones {}
+  set gone [dict create]
   foreach gate [dict keys $ahead] {
     if {![dict exists $behind $gate] || [string match BUF* [[$gate getMaster] getName]]} continue
     dict set movers $gate [list $x $y]
@@ -82,6 +135,43 @@ for {set port 0} {$port < 4} {incr port} {
     }
     if {$clean && $reached == [llength $gates]} {
       set last [list $gate $tree]
+    } elseif {$clean && $reached} {
+      lappend clones [list $gate $tree $reached]
+    }
+  }
+
+  # repair can split the last gate into copies that each drive some of the clock gates; copies of one cell type
+  # on the same input nets are one gate, so the first takes every clock gate and the others go with their buffers
+  set merged 0
+  if {$last eq "" && [llength $clones] > 1} {
+    lassign [lindex $clones 0] gate tree
+    set inputs [lmap iterm [$gate getITerms] {expr {[$iterm isInputSignal] ? [list [[$iterm getMTerm] getName] [$iterm getNet]] : [continue]}}]
+    set type [regsub {_ASAP7_75t_(L|R|SL)$} [[$gate getMaster] getName] {}]
+    set reached 0
+    foreach clone $clones {
+      lassign $clone copy copy_tree copy_reached
+      set copy_inputs [lmap iterm [$copy getITerms] {expr {[$iterm isInputSignal] ? [list [[$iterm getMTerm] getName] [$iterm getNet]] : [continue]}}]
+      if {[regsub {_ASAP7_75t_(L|R|SL)$} [[$copy getMaster] getName] {}] ne $type || $copy_inputs ne $inputs} {
+        set reached -1
+        break
+      }
+      incr reached $copy_reached
+    }
+    if {$reached == [llength $gates]} {
+      foreach clone [lrange $clones 1 end] {
+        lassign $clone copy copy_tree
+        lappend tree {*}$copy_tree
+        foreach iterm [$copy getITerms] {
+          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            $iterm disconnect
+          }
+        }
+        dict unset movers $copy
+        dict set gone $copy 1
+        odb::dbInst_destroy $copy
+        incr merged
+      }
+      set last [list $gate $tree]
     }
   }
   if {$last eq ""} {
@@ -91,29 +181,74 @@ for {set port 0} {$port < 4} {incr port} {
 
   # the enable buffers go
   set net [[$gate findITerm Y] getNet]
+  set spent [dict create]
   foreach buffer $tree {
-    set out [[$buffer findITerm Y] getNet]
+    dict set gone $buffer 1
+    dict set spent [[$buffer findITerm Y] getNet] 1
     foreach iterm [$buffer getITerms] {
       if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set spent [$iterm getNet] 1
         $iterm disconnect
       }
     }
     odb::dbInst_destroy $buffer
-    if {![llength [$out getITerms]]} {
-      odb::dbNet_destroy $out
-    }
   }
 
   # every clock gate on the last gate's net, an inverter up to INVx8
   foreach icg $gates {
     set enable [$icg findITerm ENA]
     if {[$enable getNet] ne "NULL"} {
+      dict set spent [$enable getNet] 1
       $enable disconnect
     }
     $enable connect $net
   }
+  foreach old [dict keys $spent] {
+    if {$old ne $net && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
+      odb::dbNet_destroy $old
+    }
+  }
+  set buffered 0
   if {[string match INV* [[$gate getMaster] getName]]} {
     $gate swapMaster [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+  } else {
+    # a last gate without a stronger size gets a buffer beside it for the clock gates (run top-17: port 3's
+    # OA21x2 drove them with 117 ps of slew, 10.3 ps short)
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] "enable_buffer_$port"]
+    set enables [odb::dbNet_create $block "enable_buffered_$port"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $enables
+    foreach icg $gates {
+      set enable [$icg findITerm ENA]
+      $enable disconnect
+      $enable connect $enables
+    }
+    dict set movers $buffer [list $x $y]
+    set buffered 1
+  }
+
+  # a buffer between the moved gates would stay where repair put it and draw their wire back to it (run top-17: a
+  # BUFx6f between port 2's OAI21x1 and its inverter, 11 ends short by up to 20.3 ps), so it goes too, except the
+  # pin's own buffer
+  set inner 0
+  foreach buffer [dict keys $ahead] {
+    if {[dict exists $gone $buffer] || ![dict exists $behind $buffer] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    set in [[$buffer findITerm A] getNet]
+    if {$in eq [$ready getNet]} continue
+    set out [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$out getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach load $loads {
+      $load disconnect
+      $load connect $in
+    }
+    odb::dbNet_destroy $out
+    incr inner
   }
 
   # the pin's buffer now drives the wire to the enable gates as well, so it goes up to BUFx12f
@@ -153,8 +288,8 @@ for {set port 0} {$port < 4} {incr port} {
       }
     }
   }
-  lappend enable_report [format "port %d: %s drives the %d clock gates from %.1f %.1f um, %d buffers removed, %d on the control branch" \
-    $port [$gate getName] [llength $gates] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $tree] $bypassed]
+  lappend enable_report [format "port %d: %s drives the %d clock gates from %.1f %.1f um%s, %d copies merged, %d buffers removed after it and %d before, %d on the control branch" \
+    $port [$gate getName] [llength $gates] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$buffered ? " through a BUFx12f" : ""}] $merged [llength $tree] $inner $bypassed]
 }
 global_connect
 
@@ -182,6 +317,9 @@ detailed_placement
 dict for {inst status} $held {
   $inst setPlacementStatus $status
 }
+foreach net [dict keys $rewired] {
+  dict set touched $net 1
+}
 foreach net [dict keys $touched] {
   if {[set wire [$net getWire]] ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -194,14 +332,14 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FI
 global_connect
 check_placement -verbose
 
-# timing from the routed wires, as the sign-off extraction sees them; the routing still holds shorts, which the
+# timing from the routed wires, as the sign-off extraction sees them; the routing can hold shorts, which the
 # views' extraction options let it pass
-set extract_options [expr {[info exists ::env(VIEW_EXTRACT_OPTIONS)] ? $::env(VIEW_EXTRACT_OPTIONS) : {}}]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$extract_options
 write_spef $::env(REPORTS)/eco_before.spef
 read_spef $::env(REPORTS)/eco_before.spef
 set report [open $::env(REPORTS)/eco_slack.txt w]
 puts $report [join $enable_report \n]
+puts $report "$shortened input wires drive their register from the first buffer"
 puts $report [format "before: setup %.1f ps, tns %.1f ps, hold %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # every cell on a path that misses setup at the slow corner, or meets it by under 25 ps, takes its SLVT twin; the

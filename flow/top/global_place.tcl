@@ -69,6 +69,25 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^g_port\[\d\]\.u_port_stage\..*slice_q\[(\d+)\]} $name -> bit]} {
     dict lappend bits_of $inst $bit
+
+    # an output register's inverter and buffers to its pin stay with it, since a region keeps other cells out and
+    # pushed them beside the slices, into the strip under the east tiles, whose wires doubled back to the pins
+    if {[string match *u_output.* $name]} {
+      set front [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+      while {[llength $front]} {
+        set next {}
+        foreach net $front {
+          foreach load [$net getITerms] {
+            set gate [$load getInst]
+            if {![$load isInputSignal] || [[$gate getMaster] isBlock] || [sequential $gate] || [dict exists $bits_of $gate]} continue
+            dict lappend bits_of $gate $bit
+            lappend next {*}[lmap iterm [$gate getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+          }
+        }
+        set front $next
+      }
+    }
+
     set front [list [$inst findITerm D]]
     set seen {}
     while {[llength $front]} {
