@@ -43,6 +43,17 @@ top-13   routed, ECO           -101.7          -377  +4.96   22,398       43    
 top-14   routed, ECO            -35.9          -260  +4.69   21,255       35       8,242
 top-15   routed, ECO            +1.76             0  +4.29   21,255       33       8,241
 top-16   routed, ECO            +2.01             0  +4.29   21,255       25       8,240
+tile-10a routed, ECO            +6.2             0  +0.75       n/r        0         n/r
+tile-10b routed, ECO            -3.3          -7.3  +1.62       n/r        0         n/r
+tile-10  routed, ECO            +1.89            0  +1.87       n/r        0       5,204
+top-17a  detailed routing         n/r           n/r    n/r   26,210      896         n/r
+top-17b  detailed routing         n/r           n/r    n/r   36,471    1,487         n/r
+top-17c  global routing           n/r           n/r    n/r   17,150       --         n/r
+top-17d  global routing           n/r           n/r    n/r   27,309       --         n/r
+top-17e  global routing           n/r           n/r    n/r   18,168       --         n/r
+top-17f  routed, ECO            -20.3          -141  +6.1    11,786        0         n/r
+top-17g  routed, ECO            -10.3           -30  +5.29   12,777        0         n/r
+top-17   routed, ECO            +11.3             0  +5.04   12,777        0       8,101
 =======  ==================  ========  ============  =====  ========  =======  ==========
 
 Runs from tile-6a and top-3a on have nine tiles. Runs top-3b and top-3c
@@ -114,8 +125,19 @@ buffer's control branch (``top_fixed_rounds.rst``), at commit aaa03dd in the
 working checkout; its overflow is run top-14's, and its DRC figure is
 sign-off's count of router markers.
 
+Runs tile-10a to tile-10 are the tile with the winding rule of
+``winding_rule.rst``: tile-10a with its first version (no exactness, no
+flushed coefficients), tile-10b with the final rule, and tile-10 with the
+ECO stage's SLVT swaps, the delivered tile, signed off whole with SIGNOFF
+PASS. Runs top-17a to top-17 are the top on those tiles
+(``top_output_groups.rst``): top-17a and top-17b were stopped in detailed
+routing once the overflow showed, top-17c to top-17e went to global routing
+only, and top-17 is run top-17g's fill database with the ECO stage of commit
+c876017, signed off whole. Their DRC figure is sign-off's count of router
+markers, or the router's own count where the run was stopped.
+
 ``signoff.csv`` holds the figures of the tile's passing sign-off run and of
-the top's run top-16, written by the sign-off command's ``--record``; the
+the top's run top-17, written by the sign-off command's ``--record``; the
 command's record check compares later runs with it.
 
 Records:
@@ -139,3 +161,5 @@ Records:
 - ``top_grid_scan_repeaters.rst``: runs top-13 and top-14, the grid's stacks, the repeaters' reach, the scan enable tree, and four trials on the port clock gates.
 - ``top_port_enables.rst``: run top-15, the port clock-gate enables by ECO, and five trials at placement.
 - ``top_fixed_rounds.rst``: run top-16, detailed routing by fixed rounds and the control branch of the ready pins.
+- ``winding_rule.rst``: runs tile-10a to tile-10, the winding of thin triangles, its bound and the box-only record.
+- ``top_output_groups.rst``: runs top-17a to top-17, the output registers' slice groups and the ECO stage on the new tile.

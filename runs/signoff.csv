@@ -22,17 +22,17 @@ tsu_top,bench_steady_end_ns,3242.4
 tsu_top,bench_steady_start_ns,466.4
 tsu_top,bench_tiles,8
 tsu_top,bench_tri_per_kcycle,500
-tsu_top,cell_area_um2,8240.28
+tsu_top,cell_area_um2,8100.62
 tsu_top,core_area_um2,82947.8
 tsu_top,die_area_um2,84204.7
 tsu_top,excepted_endpoints,12
 tsu_top,exceptions,6
-tsu_top,hold_slack_ns,0.004293
+tsu_top,hold_slack_ns,0.00504
 tsu_top,input_rate_pct,100
 tsu_top,max_delays_ns,0.694
 tsu_top,period_ns,0.694
-tsu_top,power_mw,140.407
-tsu_top,setup_slack_ns,0.002011
-tsu_top,synth_cells,29570
+tsu_top,power_mw,142.977
+tsu_top,setup_slack_ns,0.011314
+tsu_top,synth_cells,29758
 tsu_top,timed_endpoints,49374
-tsu_top,wire_length_um,1.60061e+06
+tsu_top,wire_length_um,1.49745e+06

@@ -14,134 +14,128 @@ result crossbar and the register ring. It is built for ASAP7 at 1.44 GHz
 ![Routed top, M6 and M7](doc/images/top_routed.png)
 
 The design is **not signed off**. RTL is frozen and the outline is fixed.
-The tile is routed and passes every check of the sign-off command (run
-tile-9, signed off again in run top-12 on its GDS streamed without time
-stamps). The top is routed with 25 router markers left, and its sign-off
-is open on routing, LVS (24 shorts) and slew (45 pins), each listed in
-`signoff/pending`; it meets setup and hold at every corner (+2.01 ps at SS,
-a thin margin), its DRC is clean in the windows that the command draws,
-its static drop meets its share and the crossbar meets its single cycle.
+The tile passes every check of the sign-off command (run tile-10). The top
+routes clean (no router marker, LVS and routing pass, DRC clean in the
+windows that the command draws) and meets setup and hold at every corner,
+and its sign-off is open on three items listed in `signoff/pending`: the
+tile's timing view claims a minimum period 2.26 ps over the clock, 45 pins
+exceed the slew limit, and the static drop on VSS is 2.29% against the top's
+2.25% share.
 
 Targets and results
 -------------------
 
-Figures come from run top-16: run top-14's global route (the flow of commit
-62b376a, the tile of run tile-9 unchanged) routed again with the flow of
-commit aaa03dd on the working checkout, whose router's first call ends after
-25 rounds and whose ECO stage also takes out the buffer on each ready pin's
-control branch, then `make handoff`, the top's whole sign-off with
-`--record` and the own checks (`runs/top_fixed_rounds.rst`); the tile's
-figures come from its sign-off in run top-12, on the same GDS, which `make
-signoff` repeated on run top-16's tree. The commits after aaa03dd change
-only documents, the layout picture, `runs/signoff.csv`, `signoff/pending`
-and the Makefile's stamp settings (620a322). `make ci` on a clean clone of
-aaa03dd passed in 106 minutes, and one of 26317eb in 110, each with a routed
-top equal to run top-16's byte for byte (`runs/clean_checkout_ci.rst`). Bench figures come from the eleven
-bench runs.
+Figures come from runs tile-10 and top-17, built by the flow of commit
+c876017 in the working checkout from the RTL of commit 09e2c89, then `make
+handoff`, the whole sign-off of each level with `--record`, and the own
+checks (`runs/winding_rule.rst`, `runs/top_output_groups.rst`). The commits
+after c876017 change only documents, run records, the layout picture,
+`runs/signoff.csv` and `signoff/pending`. Bench figures come from the
+twelve bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +6.4 ps; top +2.01 ps (`pa_data[266]` into the input stage; the output-register clock-gate enables +6.9 ps, `sconv3_ready` into `count[1]` +21.5 ps), TT +86.4 ps; flat +8.6 ps | sign-off slack, `make flat-timing`, run top-16 |
-| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.4 ps; top +4.29 ps; flat +2.1 ps | sign-off slack, `make flat-timing`, run top-16 |
-| clock-pin slew at TT | at most 60 ps | tile 26.0 ps; top 29.6 ps | sign-off clocks, run top-16 |
-| port register skew | 30 ps | tile 7.3 ps; top 16.6 ps | sign-off clocks, run top-16 |
+| gclk period at SS, 5% OCV, 21 ps setup uncertainty | 0.694 ns, WNS >= 0 | tile +1.89 ps; top +11.3 ps (the tile view's minimum period, 696.26 ps, misses by 2.26 ps), TT met; flat +4.3 ps | sign-off slack, `make flat-timing`, runs tile-10 and top-17 |
+| hold at FF, 8 ps uncertainty | WNS >= 0 | tile +1.87 ps; top +5.04 ps; flat +2.4 ps | sign-off slack, `make flat-timing` |
+| clock-pin slew at TT | at most 60 ps | tile 27.1 ps; top 31.4 ps | sign-off clocks |
+| port register skew | 30 ps | tile 4.4 ps; top 14.8 ps | sign-off clocks |
 | sustained input rate | NUM_TILES/16 per cycle, at least 99.3% | 500.0 per 1,000 cycles with 8 tiles, 100.0% | bench `+test=workload` |
 | one result per cycle at each port | 1 per cycle | 24 and more in a row on one port | bench `+test=burst` |
 | acceptance to delivery | under 40 cycles | 34 cycles at an idle block | bench `+test=every_tile` |
-| crossbar in one cycle | tile register to port register | single-cycle paths, all four ports meet, worst +33.4 ps (tile 4 to port 3) | `make crossbar`, run top-16 |
-| SLVT share | at most 28% of cells | tile 16.3%, top 10.4%, block 15.3% (routed, after the ECO) | `make slvt`, run top-16 |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.288%; top VDD 2.15%, VSS 2.23% with the tiles' power | sign-off ir, `make ir-split`, run top-16 |
-| slew | at most 320 ps | tile within; top 45 pins over at SS, on far result wires and on input wires with their first buffers; worst 546 ps | sign-off electrical, run top-16 |
-| routing | no marker | tile 0; top 25 router markers in sign-off's count | runs tile-9, top-16 |
-| DRC and LVS | clean | tile clean; top clean in the 172 of 858 windows that the deck drew, 24 shorts | sign-off drc, lvs, run top-16 |
-| placed cells | about 333,000 | 8 x 35,091 + 54,411 = 335,139 after trees, repair and ECO | sign-off placement, run top-16 |
-| utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas | floorplan reports |
+| conservative coverage | every touched pixel covered | every delivered edge function non-negative at the 731 touched pixel centres of 39 sliver deliveries | bench `+test=sliver` |
+| crossbar in one cycle | tile register to port register | single-cycle paths, all four ports meet, worst +41.2 ps (port 3) | `make crossbar` |
+| SLVT share | at most 28% of cells | tile 21.4%, top 3.7%, block 18.7% (routed, after the ECO stages) | `make slvt` |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.279%; top VDD 2.22%, VSS 2.29% (over) with the tiles' power | sign-off ir, `make ir-split` |
+| slew | at most 320 ps | tile within; top 45 pins over at SS, on far result wires, on input wires and their first buffers, and 3 scan enable branch buffers; worst 491 ps | sign-off electrical |
+| routing | no marker | tile 0; top 0 | sign-off routing |
+| DRC and LVS | clean | tile clean; top clean in the 172 of 858 windows that the deck drew, LVS clean | sign-off drc, lvs |
+| placed cells | about 333,000 | 8 x 36,479 + 52,788 = 344,620 after trees, repair and ECO | sign-off placement |
+| utilization | tile 70%, top 60% of the core less the keep-out | outline at 69.6% and 59.8% from the routed areas at freeze | floorplan reports |
 | keep-out clearance | at least 5 um | 15.6 um | floorplan check |
-| fused unit exact | one rounding, bit-exact | 4.2 million vectors, 0 mismatches | `tests/fma/run.sh` |
-| line and branch coverage | 90% | 98.9% lines, 97.6% branches (top); 97.9%, 95.3% (tile) | sign-off coverage |
-| mutants | 85% and 70% | 86.7% and 100% (top); 86.7% and 80% (tile) | sign-off mutants |
-| equivalence of layout and RTL | proved | both routed levels proved (the top's of run top-16, 5,826 points), and the sign-off command's equiv and rtl checks pass at the top | `make equiv`, sign-off equiv |
+| fused unit exact | one rounding, bit-exact | 4.4 million vectors, 0 mismatches, the exact flag included | `tests/fma/run.sh` |
+| line and branch coverage | 90% | 98.9% lines, 97.7% branches (top); 98.1%, 95.6% (tile) | sign-off coverage |
+| mutants | 85% and 70% | 86.7% and 100% (top); 90.0% and 80.0% (tile) | sign-off mutants |
+| equivalence of layout and RTL | proved | both routed levels proved (tile 608 points, top 5,826), and the sign-off command's equiv and rtl checks pass at both levels | `make equiv`, sign-off equiv |
 
 What is closed and what is open
 -------------------------------
 
 Closed:
 
-- Specification, interface, integration notes and the design review (four
-  rounds, the last on the crossbar in slices), each case with the run that
-  covers it; bit-exact model and vector sets.
-- Full RTL at eight tiles, frozen, and a testbench of eleven runs, passing in
-  Verilator from random starts, in the four-state simulator, and on both
-  levels' netlists in sign-off's gate simulation.
+- Specification, interface, integration notes and the design review (five
+  rounds, the last on the winding of thin triangles), each case with the run
+  that covers it; bit-exact model and vector sets.
+- Full RTL at eight tiles, frozen but for the winding rule, and a testbench
+  of twelve runs, passing in Verilator from random starts, in the four-state
+  simulator, and on both levels' netlists in sign-off's gate simulation.
+- The winding of thin triangles: it is taken from the determinant only
+  where a derived error bound, or the exactness of its inputs, shows its sign
+  to be the vertices'; any other triangle is delivered over its box, so
+  coverage stays conservative (`runs/winding_rule.rst`).
 - The outline, frozen from the routed areas: tile 62.208 x 118.800 um
   (7,390.3 um2), die 324.864 x 259.200 um (84,204.8 um2).
-- The tile from RTL to GDS: synthesis, scan, clock trees, routing, ECO, fill,
-  GDS and views, with every check of the sign-off command passed (runs tile-9
-  and top-12).
-- The top's static drop, within its 2.25% share with the tiles' power
-  counted, with the M8 straps across the tile rows' middles.
-- The top's DRC in the windows that the sign-off command draws: the grid's
-  stacks from M8 to M5 have one M6 pad for each cut, of the kit's fixed vias,
-  where one pad for the stack broke M6's greatest width (runs top-13 to
-  top-16).
-- The top's setup and hold at every corner and mode (run top-16), and flat
-  timing across both levels: the top's ECO stage moves each port's enable
-  logic to the middle of its seven output clock gates, takes out the buffer
-  on each ready pin's control branch and routes only those nets again, where
-  run top-14 missed the gates' enable check by 35.9 ps, and then swaps the
-  cells of paths within 25 ps of failing for their SLVT twins without
-  touching a wire.
+- The tile from RTL to GDS: synthesis, scan, clock trees, routing, ECO with
+  SLVT swaps of near-critical cells, fill, GDS and views, with every check of
+  the sign-off command passed (run tile-10).
+- The top's routing: the output registers' inverters and buffers stay in
+  their slices, which took the global-route overflow from 27,309 to 11,786
+  tracks on the same tile, and the router leaves no signal marker; LVS
+  passes (`runs/top_output_groups.rst`).
+- The top's DRC in the windows that the sign-off command draws.
+- The top's setup and hold at every corner and mode, and flat timing across
+  both levels: the top's ECO stage moves each port's enable logic to the
+  middle of its seven output clock gates, merges copies of its last gate,
+  removes the buffers around it, buffers a last gate with no stronger size,
+  lets each near-critical input wire's first buffer drive its register, and
+  swaps the cells of paths within 25 ps of failing for their SLVT twins.
 - The top routes alike on any machine: the router's first call ends after
-  25 rounds and no stage of the top has a time limit, where the time limit
-  let a clean checkout route the top differently and miss setup by 0.44 ps
+  25 rounds and no stage of the top has a time limit
   (`runs/top_fixed_rounds.rst`).
 - The crossbar's single cycle: every tile result to port register path meets
   setup at SS.
 - Hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at SS,
   TT and FF, netlist, parasitics and constraints; the top's come from a
   routed top that is not signed off.
-- `make signoff` from a clean checkout, once (run top-7, on an earlier
-  layout), and on the built trees of runs top-12, top-15 and top-16
-  (`runs/make_signoff.rst`); on run top-16's it gave SIGNOFF PASS for the
-  tile, OPEN for the top with 27 checks passed (its record among them), and
-  every own check passed.
 - Own checks: floorplan and scan targets, scan shift through every chain,
   four-state control outputs after reset, equivalence of layout and RTL,
-  SLVT share, static drop split, crossbar path.
+  SLVT share, crossbar path; the static drop split passes at the tile.
 
 Open:
 
-- The top does not route clean: 25 markers remain, 19 of them at the
-  first M5 strap of the tile beside the hub's east edge, where the grid's
-  stacks leave the M6 wires into the east bank (2,063 result repeaters) a
-  1 um gap, and 5 where the input wires come down over the north tiles. The
-  router's own count also holds the M6 patches of the pdn stage's
-  single-cut stacks (32,230), which the ECO stage draws again with the
-  kit's vias. Two placement trials routed to over a thousand markers, and
-  two more raised the global-route overflow by half or more
-  (`runs/top_port_enables.rst`). A trial without the grid's stacks on that
-  strap routed clean at sign-off, with the same worst static drop, but
-  missed setup by 29.3 ps and hold by 0.55 ps, since its ECO stage could not
-  rebuild port 0's enables; it is not in the flow
-  (`runs/top_fixed_rounds.rst`).
-- The top's setup margin is thin: +2.01 ps at SS on the input wires
-  (`pa_data[266]`), whose pins drive 49 fF before the first buffer, and
-  +6.9 ps into the output clock gates' enables.
+- The top's slack check fails on the tiles' minimum period: the tile's
+  timing view, written from the flow's own extraction, gives gclk 696.26 ps,
+  from the fused unit's adder path, which that extraction reads 2.2 ps short
+  with every cell on it SLVT, while the tile's sign-off meets it by +1.89 ps.
+  Sign-off's extraction sets each cut layer's resistance before it
+  extracts, which the flow's does not; the views' extraction and the tile's
+  timing margin are the next work.
+- The top's static drop on VSS is 2.29% against its 2.25% share (VDD
+  2.22%), since the tiles draw 3% more power with their SLVT swaps; tile and
+  top add to 2.58% of the 3% limit, but the share is missed, and the own
+  static drop split check fails with it.
 - 45 pins exceed the slew limit at SS: far result wires into the crossbar
-  and their repeaters, and input wires, whose pins drive about 120 um over
-  the north tiles before the first row; a strip of rows at the pins raised
-  the global-route overflow by half in a trial.
-- LVS finds 24 shorts, those of the router's markers.
+  and their repeaters, input wires, whose pins drive about 124 um over the
+  north tiles before the first buffer, and three scan enable branch buffers.
+- Triangles whose winding is uncertain (collinear and nearly collinear ones
+  that are not computed exactly) are covered over their whole box, and those
+  of a plane through the eye that cross w = 0 over the whole scissor;
+  a tighter cover needs operations that the schedule does not have
+  (*Boiro-TSU design review*, case W3).
+- The promise that every touched pixel is covered needs the half-pixel
+  registers 2^-22 above half a pixel (specification, *Winding and
+  dilation*); with exactly half a pixel a pixel that only meets the
+  triangle's boundary can be left out.
 - The sign-off command's DRC draws 172 of the top's 858 windows; no run has
   checked the whole die.
-- `make signoff` has run from a clean checkout only on run top-7's layout;
-  on run top-16's it ran on the built tree, whose top a clean checkout's CI
-  rebuilt byte for byte. It returns 0 while the top is OPEN, so its log, not
-  its status, tells whether a level is signed off.
-- Hold inside the tile is +1.4 ps, and flat hold +2.1 ps, little margin for
-  the top's clock.
-- Four mutants survive at the top and their equivalence is argued, not proved
-  (`tb/README.rst`).
+- `make signoff` has run from a clean checkout only on run top-7's layout.
+  It returns 0 while the top is OPEN, so its log, not its status, tells
+  whether a level is signed off.
+- Hold inside the tile is +1.87 ps and its setup +1.89 ps; flat hold is
+  +2.4 ps.
+- Four mutants survive at the top, whose equivalence is argued, not proved
+  (`tb/README.rst`), and three at the tile (90.0% and 80.0% caught), two of
+  them in the fused unit's addend alignment and zero detection; no test or
+  argument covers the tile's three yet.
 - The power-up reset needs `rst_n` held 40 gclk cycles after `ring_rst_n`
   is first sampled low (specification, Clocks and resets).
 - The floorplan check recognizes a synchronizer by its flop names.
