@@ -130,13 +130,18 @@ the regions are taken off again before legalization, because the legalizer
 keeps every other cell out of a region and the repair buffers of the hub's
 nets would then find no room. A group holds its registers and clock gates by
 name, and the logic between them and other registers, blocks or pins on
-either side. Logic next to several groups goes with the core group.
+either side. Logic next to several groups goes with the core group. An
+output register's inverter and buffers to its pin belong to its slice:
+outside every region they were pushed beside the slices into the strip
+under the east tiles, and the global-route overflow varied between 11,786
+and 36,471 tracks with small changes in the tiles' timing views.
 
 =============  =================================================  ==========================
 Group          Contents                                           Region
 =============  =================================================  ==========================
 slice0..25     crossbar gates, skid and output registers of all   side by side over the hub's
-               four ports for 16 result bits                      south part, 45% density
+               four ports for 16 result bits, and each output     south part, 45% density
+               register's inverter and buffers to its pin
 core           reorder, input stage, distributor, first           the hub above the slices and
                broadcast stage                                    beside the keep-out
 copy0..copy3   the second broadcast stage of a pair of tiles      the bus channel along the
@@ -204,7 +209,9 @@ both rows' middles, the VDD strap's lower edge 0.3 um above the middle and
 the VSS strap's upper edge 0.7 um below it, since the VDD bumps lie further
 from the tiles' middles (trials in ``runs/top_drivers_grid.rst``). Runs
 top-13 and top-14 drop 2.15% on VDD and 2.23% on VSS with the tiles' power,
-with 22 cuts in each stack (``runs/top_grid_scan_repeaters.rst``).
+with 22 cuts in each stack (``runs/top_grid_scan_repeaters.rst``). Run top-17
+drops 2.22% on VDD and 2.29% on VSS, over the 2.25% share, since its tiles
+draw 3% more power.
 
 Scan
 ----
@@ -283,29 +290,30 @@ since setup repaired on wires that detour round a crowded hub adds buffers
 where the hub is most crowded. The detailed router's first call ends after
 25 rounds, not at a time limit, so that any machine gives the same wires,
 and up to four further calls with other seeds follow; the stage keeps the
-call that left the fewest markers. The top does not route clean: its global
-route leaves 21,255 tracks of overflow (run top-14), and after the ECO
-stage's routing run top-16 leaves 25 markers, 19 of them at the first M5
-strap of the tile beside the hub's east edge and 5 where the input wires
-come down over the north tiles.
+call that left the fewest markers. The global route leaves 12,777 tracks
+of overflow, and detailed routing and the ECO stage's routing leave no
+signal marker (run top-17).
 
 The top's ECO stage starts with the enables of the port output registers'
 clock gates. Each port's seven gates span about 104 um of the slice row and
 open 75 to 120 ps ahead of the registers, while ``sconvK_ready`` arrives
 345 ps after the registers' mean clock. The stage moves the port's enable
-logic (an OAI21 and an inverter) to the middle of the gates' span, removes
-the buffers between the inverter and the gates, sizes the inverter up to
-INVx8 to drive all seven and the pin's buffer up to BUFx12f, and takes out
-the buffer on the pin buffer's other branch, so that the pin's buffer drives
-the logic of the port's control registers about 55 um north directly. It
-legalizes these cells with every other cell held and routes only their nets
-again.
+logic (an OAI21 and an inverter, or an OA21) to the middle of the gates'
+span, merges copies of its last gate that repair made, removes the buffers
+between the pin's buffer and the gates, sizes an inverter up to INVx8 to
+drive all seven, or puts a BUFx12f beside a last gate with no stronger size,
+sizes the pin's buffer up to BUFx12f, and takes out the buffer on the pin
+buffer's other branch, so that the pin's buffer drives the logic of the
+port's control registers about 55 um north directly. Where a chain of repair
+buffers follows an input pin's first buffer on a path within 25 ps of
+failing, the first buffer drives the register directly. It legalizes these
+cells with every other cell held and routes only their nets again.
 
 It then swaps every cell on a path that misses setup at SS, or meets it by
 under 25 ps, for its SLVT twin, and swaps back those on paths that meet hold
 at FF by under 5 ps. The twins share footprint and pins, so no wire
-changes. In run top-16 it swapped 4,165 cells and took setup in the flow's
-extraction to -8.7 ps. It then draws the power grid again with each cut of
+changes. In run top-17 it swapped 534 cells and took setup in the flow's
+extraction to -0.9 ps, which sign-off reads as +11.3 ps. It then draws the power grid again with each cut of
 a stack from M5 to M7 on its own pad, from the kit's VIA56 and VIA67 every
 0.088 um, so that the pads keep 32 nm of M6 between them with the patches
 that M6's least area adds, and with a V7 array of the kit's VIA78. Each new
@@ -314,8 +322,8 @@ pad lies inside the column of the old ones, so no routed wire comes nearer.
 Open points
 -----------
 
-The top must still route clean and meet the slew limit. It meets setup
-after the ECO stage, by 2.01 ps at SS (run top-16), and the input wires,
-whose pins drive about 120 um over the north tiles before the first row,
-are among both its thinnest setup ends and its slew misses. The outline is
-frozen, so the die may not grow.
+The top must still meet the slew limit and the static drop share, and
+the tile's timing view must give a minimum period within the clock (run
+top-17). The input wires, whose pins drive about 124 um over the north tiles
+before the first buffer, are among both its thinnest setup ends and its slew
+misses. The outline is frozen, so the die may not grow.

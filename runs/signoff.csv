@@ -4,19 +4,19 @@ tsu_tile,bench_steady_end_ns,3242.4
 tsu_tile,bench_steady_start_ns,466.4
 tsu_tile,bench_tiles,8
 tsu_tile,bench_tri_per_kcycle,500
-tsu_tile,cell_area_um2,5020.45
+tsu_tile,cell_area_um2,5203.76
 tsu_tile,core_area_um2,7195.99
 tsu_tile,die_area_um2,7390.31
 tsu_tile,excepted_endpoints,1076
 tsu_tile,exceptions,4
-tsu_tile,hold_slack_ns,0.009152
+tsu_tile,hold_slack_ns,0.001869
 tsu_tile,max_delays_ns,0.694
 tsu_tile,period_ns,0.694
-tsu_tile,power_mw,14.9718
-tsu_tile,setup_slack_ns,0.00694
-tsu_tile,synth_cells,29451
-tsu_tile,timed_endpoints,21120
-tsu_tile,wire_length_um,164735
+tsu_tile,power_mw,15.4266
+tsu_tile,setup_slack_ns,0.001891
+tsu_tile,synth_cells,30048
+tsu_tile,timed_endpoints,21192
+tsu_tile,wire_length_um,171910
 tsu_top,bench_cycles,8888
 tsu_top,bench_steady_end_ns,3242.4
 tsu_top,bench_steady_start_ns,466.4
