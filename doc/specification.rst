@@ -199,7 +199,8 @@ where a_i, b_i and c_i are the values after the winding step. Let hx and hy
 be half a pixel in normalized units (the reciprocals of twice the viewport
 scales, at most 1/2). When ``half_pixel_x`` >= hx + 2^-22 and
 ``half_pixel_y`` >= hy + 2^-22, a pixel inside the viewport whose square
-touches the triangle has E_i' >= 0 for every edge at its centre. The margin
+touches a triangle that is not box-only (below) has E_i' >= 0 for every edge
+at its centre. The margin
 covers the rounding of a_i, b_i and c_i, at most 2^-24 of each. At a pixel
 centre (X, Y) with |X|, |Y| <= 1 next to the dilated edge, |c_i| is at most
 |a_i|*(1 + hx) + |b_i|*(1 + hy), so that rounding moves E_i' by at most

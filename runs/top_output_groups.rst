@@ -94,7 +94,12 @@ routing, LVS and DRC among them, and failed on three:
 The static drop rose from 2.23% in run top-16 as the tiles' power rose from
 14.97 to 15.43 mW each with the tile's SLVT swaps (block 142.98 mW against
 140.41). VDD reads 2.22%. Its row was added to ``signoff/pending`` after
-the run. Setup met by +11.3 ps at SS and hold by +5.04 ps at FF; clock-pin
+the run, and a second whole run with ``--record`` and the rows in place (51
+minutes at -j 6, beside a clean clone's CI) gave the same figures and
+
+.. code-block:: text
+
+   SIGNOFF OPEN tsu_top (not signed off): 26 passed; open: ir, slack, electrical Setup met by +11.3 ps at SS and hold by +5.04 ps at FF; clock-pin
 slew 31.4 ps at TT, port register skew 14.8 ps.
 
 Own checks on the same layout: flat setup +4.3 ps at SS, flat hold +2.4 ps

@@ -17,10 +17,10 @@ The design is **not signed off**. RTL is frozen and the outline is fixed.
 The tile passes every check of the sign-off command (run tile-10). The top
 routes clean (no router marker, LVS and routing pass, DRC clean in the
 windows that the command draws) and meets setup and hold at every corner,
-and its sign-off is open on three items listed in `signoff/pending`: the
-tile's timing view claims a minimum period 2.26 ps over the clock, 45 pins
-exceed the slew limit, and the static drop on VSS is 2.29% against the top's
-2.25% share.
+and its sign-off is open (SIGNOFF OPEN, 26 checks passed) on three items
+listed in `signoff/pending`: the tile's timing view claims a minimum period
+2.26 ps over the clock, 45 pins exceed the slew limit, and the static drop
+on VSS is 2.29% against the top's 2.25% share.
 
 Targets and results
 -------------------
