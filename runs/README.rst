@@ -147,7 +147,7 @@ Records:
 - ``top_nine_tiles.rst``: top runs 3a to 3, nine tiles, the hub's placement and the wire estimate.
 - ``check_floorplan_fails.rst``: the floorplan check on bad floorplans and a bad chain.
 - ``early_signoff.rst``: early sign-off of both levels.
-- ``clean_checkout_ci.rst``: the landing checks from a clean checkout: nine tiles, the first routed one, eight tiles, crossbar slices, tile drivers and grid, port enables, fixed rounds.
+- ``clean_checkout_ci.rst``: the landing checks from a clean checkout: nine tiles, the first routed one, eight tiles, crossbar slices, tile drivers and grid, port enables, fixed rounds, the winding rule and output groups.
 - ``scan_shift.rst``: scan shift through every chain of the routed tile and the placed top, and three bad layouts.
 - ``fourstate_reset.rst``: control outputs after reset from an unknown start, and the top's power-up reset order.
 - ``equivalence.rst``: equivalence of the routed tile and the placed top with the RTL, and a changed gate.

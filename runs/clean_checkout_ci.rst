@@ -204,3 +204,23 @@ top meeting setup by +2.01 ps as in run top-16.
 A second clean clone, of commit 26317eb with the Makefile's private stamp
 settings of 620a322, passed in 110 minutes 35 seconds, and its final DEF and
 database again equal run top-16's byte for byte.
+
+Winding rule and output groups
+------------------------------
+
+``bash .ci/run`` ran with an empty ``HOME`` on a fresh clone of commit
+5c1823c (the RTL of 09e2c89 and the flow of c876017, runs tile-10 and
+top-17), while the working checkout's second whole sign-off of the top ran
+beside it. It returned 0 after 87 minutes 48 seconds. Its global route left
+12,777 tracks of overflow and its router calls repeated the working
+checkout's counts, and both levels' final DEF files equal runs tile-10's and
+top-17's byte for byte. The commits after 5c1823c change only documents,
+run records and ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   equivalence tile final: proved (status 0), 608 points, 8 s
+   equivalence top final: proved (status 0), 5826 points, 8 s
+   OPEN  slack        35 of 36 items passed, 276 s   (tsu_top, the tile view's minimum period)
+   PASS  routing      6 of 6 items passed, 468 s    (tsu_top)
+   SIGNOFF PARTIAL tsu_top (not signed off): 4 passed; open: slack; not run: ...

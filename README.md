@@ -30,8 +30,10 @@ c876017 in the working checkout from the RTL of commit 09e2c89, then `make
 handoff`, the whole sign-off of each level with `--record`, and the own
 checks (`runs/winding_rule.rst`, `runs/top_output_groups.rst`). The commits
 after c876017 change only documents, run records, the layout picture,
-`runs/signoff.csv` and `signoff/pending`. Bench figures come from the
-twelve bench runs.
+`runs/signoff.csv` and `signoff/pending`. `make ci` on a clean clone of
+5c1823c passed in 88 minutes with both routed levels equal to runs tile-10's
+and top-17's byte for byte (`runs/clean_checkout_ci.rst`). Bench figures come
+from the twelve bench runs.
 
 | target | specification | measured | source |
 |---|---|---|---|
